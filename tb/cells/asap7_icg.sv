@@ -1,0 +1,20 @@
+// Simulation model of the ASAP7 clock-gate cell, for the project's own RTL runs.
+// The latch is transparent while the clock is low, as in the cell.
+module ICGx2_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
