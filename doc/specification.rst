@@ -110,7 +110,9 @@ region and an activity::
     region = min(C/8 - 1, max(0, band - (coef_size >> 2)))
     row    = (C if chroma else 0) + 8 * region + activity
 
-The region depends only on the coefficient. The activity comes from the
+The region depends only on the coefficient. Only ``coef_size >> 2`` matters,
+and the encoder keeps ``coef_last`` below ``2**coef_size``, although the engine
+quantizes any value. The activity comes from the
 template of the state that the transition leaves.
 
 Templates
@@ -126,7 +128,9 @@ after ``n - 1`` (the path's own)::
     act'  = min(7, min(|l|, 4) + prev[o])
 
 A state with no live candidate in a column gets the initial template
-``(0, 0)``. Both values start at ``(0, 0)`` for every block.
+``(0, 0)``. Both values start at ``(0, 0)`` for every block. Pruning clears
+live bits only, so the templates written at a decision column are kept and read
+by the rate two columns later as usual.
 
 The rate of a transition out of origin ``p`` at coefficient ``n`` reads
 ``act`` of ``T[p]`` as it stood after coefficient ``n - 2``, and the initial
@@ -139,7 +143,7 @@ register after ``n - 2`` belongs to whichever path reached state 1 at
 The model and the RTL compute exactly this.
 
 Worked example (luma, ``coef_size = 4``, ``coef_last = 3``, so positions 3 to 0
-are regions 2, 1, 1, 0 with ``C = 32``):
+are regions 1, 0, 0 and 0 with ``C = 32``):
 
 ====  =====  ==============================  ===========================================
 n     pos    templates read by the rate      note
@@ -184,11 +188,17 @@ the compare is three-way (three signs of 24-bit differences).
 Modular bounds. A branch cost is below 2**21. Any state reaches any other in
 two steps, and the best state of a column always stays live, so the live path
 costs of one column lie within 2**22 of each other and the candidates of one
-destination within 2**22 + 2**21. Both are below 2**23, so the sign of the
-24-bit difference orders them.
+destination within 2**22 + 2**21. In the column after a pruning, the successors
+of the kept best state lie within 2**21 of its cost, but the other states may
+come from origins up to 2**22 above it, so that column's costs lie within
+3 * 2**21 and the candidates that read them within 2**23 (strictly below). The
+sign of the 24-bit difference therefore orders every compare. In practice the
+largest branch cost is about 1.6 million, well below 2**21.
 
 The best state of a column is the live state of lowest cost, with ties to the
-lower state number.
+lower state number even when that state holds the larger level. It is taken
+over the states live after the add-compare-select of that column, before any
+pruning for a decision there.
 
 Traceback
 ~~~~~~~~~
@@ -210,8 +220,9 @@ Groups traced from different columns could disagree on the state at their
 common boundary, and the rest of the block would then be decoded in the wrong
 quantizer. To avoid this, every state carries its ancestor at each boundary
 column ``c = 16g + 15`` (``c < N - 1``) from column ``c`` until the group is
-decided: at column ``c`` the ancestor of ``s`` is ``s`` itself, and after each
-later column it is the ancestor of the winning origin. When group ``g`` is
+decided: at column ``c`` the ancestor of each live state is the state itself, and after
+each later column it is the ancestor of the winning origin. The ancestor of a
+dead state is never read. When group ``g`` is
 decided at column ``t``, the decided state is ``sigma`` = the ancestor of the
 best state at ``t``. Before the add-compare-select of column ``t + 1``, every
 state whose ancestor differs from ``sigma`` is marked dead. The best state at
@@ -224,7 +235,11 @@ the two paths stay apart. At column 47 the level-1 path is cheaper in rate and
 group 0 releases level 1. Coefficient 49 is ``2D``. Without pruning, the later
 groups would follow the level-2 path and be decoded from state 0 while the
 levels say state 2. With pruning, the level-2 path is dead after column 47 and
-the later groups follow the level-1 path. The model's unit tests hold this case.
+the later groups follow the level-1 path. With coefficient 49 at exactly
+``2D`` the released levels happen to agree with and without pruning (level 1 is
+legal in both quantizers there), so the model's unit tests and the vectors also
+hold a variant with coefficient 49 at ``3.125D``, where the unpruned trace
+releases level 1 in a Q1 state that does not offer it.
 
 Pipeline
 --------
