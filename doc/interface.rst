@@ -111,8 +111,9 @@ Registers
 ---------
 
 Registers are 32 bits at 32-bit aligned byte addresses. Bits not listed read 0
-and ignore writes. Unmapped addresses read 0 and ignore writes, and their
-accesses are acknowledged normally.
+and ignore writes. Unmapped addresses, including every address whose bits 1:0
+are not zero, read 0 and ignore writes, and their accesses are acknowledged
+normally. After a write, ``cfg_rdata`` holds no defined value.
 
 ==============  ==========  ======  ============  ============================================================
 address         name        access  reset         meaning
@@ -150,10 +151,10 @@ a block names a buffer in the cycle of the first word of   the engines learn of 
 that buffer's load, or in the next cycle
 a block names a buffer that has never been loaded          it waits until a load has ended and a pass has converted it
 two or more lanes wait for one buffer                      one pass serves every engine waiting when it starts
-lanes wait for both buffers                                passes alternate, starting with the buffer that was not converted last
+lanes wait for both buffers                                passes alternate, starting with the buffer that was not converted last (buffer 0 after a reset)
 a configuration access during a core reset                 not acknowledged until the reset ends; then served once. An acknowledge already high falls only after ``cfg_req`` is seen low
 a write acknowledged just before a core reset              lost: the register returns to its default
-a configuration reset during an access                     ``cfg_ack`` is cleared. The core completes an access in flight once, and drops its acknowledge once the request is seen low
+a configuration reset during an access                     ``cfg_ack`` is cleared. The core completes an access in flight once, and drops its acknowledge once the request is seen low. If the host holds ``cfg_req`` high through the reset, ``cfg_ack`` rises again after release for that same access
 an engine is disabled mid-block                            the block finishes. The next first word on that lane waits
 a status bit is set and cleared in the same cycle          it stays set
 =========================================================  =====================================================================
@@ -198,4 +199,7 @@ engine port         dir  width  meaning
 
 The engine updates its scale copy at most two cycles after ``cfg_scale_we`` and
 its enable one cycle after ``cfg_enable`` changes at its pins. The shared part
-waits four cycles after driving either before it acknowledges the write.
+acknowledges every access four cycles after driving these flops. An engine
+drops or changes ``pass_req`` no later than the second edge after ``pass_done``
+reaches its pins, and the shared part ignores that engine's request for four
+cycles after driving ``pass_done``.
