@@ -170,3 +170,31 @@ Second review
        switch).
      - bench run ``test=context``: a reload of the table's own buffer while
        the engine is idle, then a block naming it waits for a pass
+
+Later changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The planned decode read two columns a cycle into an output buffer, so a
+       block end with three groups due and a regular group read late in the
+       ring had only a few cycles of margin against the overwrite at 64. The
+       traceback was rebuilt around a trail that carries each column's
+       decided state. Cases worked through the new structure: one-coefficient
+       blocks ending every cycle (a trace starts every cycle), a block end with
+       48 columns due (one trace claims them all, decided by age 53), and a
+       column read at age 63 while its address is written at age 64.
+     - medium
+     - Fixed read age 63, read address one ahead of the write address, both
+       copies written alike (specification, Survivor ring and traceback).
+     - unit runs of the traceback (1.1 million random blocks of 1 to 1,024
+       columns with gaps and resets, exact latency on every level); bench run
+       ``test=groups``

@@ -260,9 +260,9 @@ cycle    stage               work
                              costs
 6        ACS                 path costs, three-way compares, decisions, templates,
                              ancestors, pruning
-7        survivor write      one column of four levels into both ring macros,
-                             parity trail, best state of column ``n - 1``
-8 to 71  traceback           merge, decode, output buffer
+7        column registers    four survivor levels, flags, best state of the column
+8        survivor write      the column into both ring macros and the trail head
+9 to 71  traceback           merge through the trail, ring read at cycle 71
 72       east port register  level, ``lvl_first``, ``lvl_last``
 =======  ==================  ======================================================
 
@@ -278,16 +278,22 @@ distortion.
 Survivor ring and traceback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each engine writes one 64-bit column per cycle into two ``fakeregfile_64x64``
-macros written alike, which gives two read ports. The ring advances every
-cycle, and a cycle with no coefficient writes a column marked empty. Each
-column's four parity bits, its flags and the best state sit in a flop trail,
-and the merge walks it at eight columns a cycle. The decode reads two columns a
-cycle, oldest first, selects each level by its state and writes it into an
-output buffer, which releases every level at its fixed cycle. A column is
-overwritten 64 cycles after it was written, so the decode must read every
-column within that time. Blocks of 17, 33, 48, 49 and 1,024 coefficients back
-to back are the hardest cases.
+Each engine writes every column (four 16-bit levels) into two
+``fakeregfile_64x64`` macros alike, at the same address and with the same data.
+The ring position advances every cycle, and a cycle with no coefficient writes
+nothing and is marked empty in a flop trail. The trail holds each column's four
+parity bits, its flags and its best state, and moves one place per cycle, so a
+column's place in the trail is its age.
+
+When a group falls due, a trace enters a six-stage merge that walks the trail
+back eight columns a cycle and writes each decided state into the trail entry
+of its column. A new trace can start every cycle, so one-coefficient blocks
+back to back are served. The oldest column of a regular group is decided at
+age 53 (cycle 61). At age 63 each column is read from one of the two copies
+(even addresses from ring A, odd ones from ring B, so each read port works
+every other column), and its state selects the level that the east port
+register loads at age 64 (cycle 72). The read address is always one ahead of
+the write address, so a column is read on the edge before it is overwritten.
 
 Blocks and protocol errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
