@@ -73,7 +73,7 @@ Level output
 Each level leaves exactly ``LATENCY = 72`` cycles after its coefficient was
 loaded into the west port register. A word transferred while the skid register
 is empty is loaded at its transfer edge. A word that waited in the skid
-register is loaded at the last edge before ``coef_ready`` rises again.
+register is loaded at the ``clk_core`` edge that raises ``coef_ready`` again.
 ``lvl_valid`` has no ready, so the entropy coder must take every level.
 ``lvl_first`` and ``lvl_last`` mark the block's first and last level (both on a
 one-coefficient block).
@@ -86,8 +86,11 @@ A load writes 64-bit words into the buffer named by ``ctx_buf`` at addresses 0,
 sampled with the first word. A load of more than 256 words wraps to address 0.
 A buffer is loading from the edge that accepts its first word to the edge that
 accepts ``ctx_last``, and counts as loaded once one load has ended after reset.
-``ctx_ready`` falls one cycle before a conversion pass starts and stays low
-until it ends, so a load and a pass never meet on one macro.
+A conversion pass for buffer ``b`` starts when an engine waits for ``b``, ``b``
+is loaded and not loading, and no other pass runs. ``ctx_ready`` falls one cycle
+before the pass starts and stays low until it ends, so a load and a pass never
+meet on one macro. A load into the other buffer simply stalls for the length of
+the pass, which keeps a CTU switch from waiting for a whole load.
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
@@ -118,7 +121,7 @@ normally. After a write, ``cfg_rdata`` holds no defined value.
 ==============  ==========  ======  ============  ============================================================
 address         name        access  reset         meaning
 ==============  ==========  ======  ============  ============================================================
-0x0000          ``ID``      RO      0x4451\_CC01  bits 31:16 are 0x4451, bits 15:8 are ``CLASSES``, bits 7:0 the revision
+0x0000          ``ID``      RO      0x4451\_2001  bits 31:16 are 0x4451, bits 15:8 are ``CLASSES`` (32), bits 7:0 the revision
 0x0004          ``CTRL``    RW      0x0000000F    bits 3:0 enable engines 0 to 3
 0x0008          ``STATUS``  mixed   0x00000000    bits 3:0 ``PROTO_ERR`` of lanes 0 to 3 (write 1 to clear); bits 5:4 buffer 0 and 1 loaded (RO); bits 7:6 buffer 0 and 1 loading (RO)
 0x0010 + 4i     ``QSCALE``  RW      see below     bits 15:0, forward scale for ``qp mod 6 = i``, ``i`` = 0 to 5
@@ -163,10 +166,13 @@ A buffer must not be reloaded until ``lvl_first`` has appeared for every block
 that names its old contents. Otherwise a block that waits for a pass may be
 quantized with the new contents.
 
-While ``rst_core_n`` is asserted, and for the two cycles of its synchronizer
-after release, ``coef_ready``, ``ctx_ready`` and ``lvl_valid`` are low, no
-transfer is accepted, and all block state is flushed. The first transfer after
-a reset is accepted on the first edge at which a ready is high.
+The reset synchronizers add latency at both edges. After ``rst_core_n`` falls,
+``coef_ready``, ``ctx_ready`` and ``lvl_valid`` are low from the third
+``clk_core`` edge on (levels due at the first two edges may still leave), no
+transfer is accepted and all block state is flushed. After ``rst_core_n``
+rises, the readies stay low for four edges and rise at the fifth, and the first
+transfer is accepted on the first edge at which a ready is high. Likewise
+``cfg_ack`` is low from the third ``clk_cfg`` edge after ``rst_cfg_n`` falls.
 
 Engine boundary
 ---------------

@@ -50,6 +50,7 @@ module dq_context
 
   logic accept;
   logic load_busy;
+  logic cancel;
 
   assign accept = ctx_valid & ctx_ready;
   assign load_busy = |ctx_loading;
@@ -131,14 +132,17 @@ module dq_context
   // up to three cycles after pass_done, so it is ignored while settle counts down.
   assign request_live = request_seen & ~(take & {LANES{settle != 3'd0}});
 
-  assign want[0] = buffer_loaded[0] & (|(request_live & ~request_buffer));
-  assign want[1] = buffer_loaded[1] & (|(request_live & request_buffer));
-  assign arm = rst_core_n & ~armed & ~passing & ~load_busy & (|want);
+  // A pass may start while the other buffer is loading. That load then stalls
+  // behind ctx_ready, so the switch to a new CTU never waits for a whole load.
+  assign want[0] = buffer_loaded[0] & ~ctx_loading[0] & (|(request_live & ~request_buffer));
+  assign want[1] = buffer_loaded[1] & ~ctx_loading[1] & (|(request_live & request_buffer));
+  assign arm = rst_core_n & ~armed & ~passing & (|want);
   assign arm_buffer = (want[0] & want[1]) ? ~last_buffer : want[1];
 
-  // A word accepted on the arming edge means a load has begun, so the pass is
-  // dropped and arbitration runs again once the load has ended.
-  assign start = armed & ~write_pending;
+  // A first word into the armed buffer accepted on the arming edge means its
+  // load has begun, so the pass is dropped and arbitration runs again later.
+  assign cancel = write_pending & (load_buffer == pass_buf);
+  assign start = armed & ~cancel;
 
   // converter pipeline
   logic             reading;
@@ -213,7 +217,7 @@ module dq_context
 
   // ready falls on the arming edge and rises when the pass ends
   always_ff @(posedge clk_core) begin
-    ctx_ready <= rst_core_n & ~arm & ~(armed & ~write_pending) & ~(passing & ~finish);
+    ctx_ready <= rst_core_n & ~arm & ~(armed & ~cancel) & ~(passing & ~finish);
   end
 
   // luma class c is word c, chroma class c is word 64 + c
@@ -222,19 +226,21 @@ module dq_context
   // buffers
   logic [1:0]  write_here;
   logic [1:0]  read_here;
-  logic [7:0]  ram_address;
+  logic [7:0]  address0;
+  logic [7:0]  address1;
   logic [63:0] buffer0_word;
   logic [63:0] buffer1_word;
 
   assign write_here = {write_pending & load_buffer, write_pending & ~load_buffer};
   assign read_here = {reading & pass_buf, reading & ~pass_buf};
-  assign ram_address = write_pending ? write_address : read_address;
+  assign address0 = write_here[0] ? write_address : read_address;
+  assign address1 = write_here[1] ? write_address : read_address;
 
   dq_context_ram u_buffer0 (
     .clk          (clk_core),
     .chip_enable  (write_here[0] | read_here[0]),
     .write_enable (write_here[0]),
-    .address      (ram_address),
+    .address      (address0),
     .write_data   (write_word),
     .read_data    (buffer0_word)
   );
@@ -243,7 +249,7 @@ module dq_context
     .clk          (clk_core),
     .chip_enable  (write_here[1] | read_here[1]),
     .write_enable (write_here[1]),
-    .address      (ram_address),
+    .address      (address1),
     .write_data   (write_word),
     .read_data    (buffer1_word)
   );
