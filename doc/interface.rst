@@ -49,7 +49,9 @@ port                      dir  width      clock     budget     meaning
 ========================  ===  =========  ========  =========  ==========================================================
 
 Every ready is driven from a flop, so no path runs from an input port to an
-output port.
+output port. ``scan_in[n]`` and ``scan_out[n]`` are chain ``n``: chains ``4k``
+to ``4k + 3`` belong to engine ``k``, chains 16 and 17 to the top's
+``clk_core`` flops, and chain 18 to its ``clk_cfg`` flops.
 
 Coefficient input
 ~~~~~~~~~~~~~~~~~
@@ -58,7 +60,7 @@ A word is transferred on a rising edge of ``clk_core`` at which ``coef_valid``
 and ``coef_ready`` are both high. Once ``coef_valid`` is high the source holds
 the word until it is transferred. Each lane has a one-word skid register ahead
 of its port register, and ``coef_ready`` is high exactly when the skid register
-will be empty at the next edge.
+is empty.
 
 A block's first word (``coef_first`` high) goes straight to the port register
 when the engine is enabled, its rate table is current for ``coef_ctx`` and that
@@ -97,8 +99,9 @@ Configuration port
 
 The port uses a four-phase handshake on ``clk_cfg``:
 
-1. The host sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and raises
-   ``cfg_req``. They stay stable until ``cfg_ack`` is high.
+1. The host sets ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at least one
+   ``clk_cfg`` cycle before it raises ``cfg_req``. They stay stable until
+   ``cfg_ack`` is high.
 2. The request crosses into ``clk_core`` through a two-flop synchronizer. The
    core captures address and data, performs the access and raises its
    acknowledge, which crosses back through a two-flop synchronizer to
@@ -179,7 +182,8 @@ Engine boundary
 
 Every signal between the shared part and an engine is driven by a flop on its
 sending side and captured by a flop on the receiving side. Timing is given at
-the engine's pins.
+the engine's pins. The engine's ``rst_core_n`` is the output of the top's core
+reset synchronizer and is synchronous to ``clk_core``.
 
 ==================  ===  =====  =============================================================================
 engine port         dir  width  meaning
@@ -194,7 +198,7 @@ engine port         dir  width  meaning
 ``tbl_we``          in   1      one-cycle pulse: write ``tbl_data`` to rate-table row ``tbl_row``
 ``tbl_row``         in   7      row, 0 to ``2C - 1``
 ``tbl_data``        in   64     row contents
-``pass_req``        out  1      a first word waits for a pass of buffer ``pass_req_buf`` and the rate stage is empty
+``pass_req``        out  1      a first word waits for a pass of buffer ``pass_req_buf``, and no coefficient is in the port register or in cycles 1 to 4, where the rate table is read
 ``pass_req_buf``    out  1      buffer asked for
 ``pass_done``       in   1      one-cycle pulse: the pass for ``pass_buf`` that this engine took has ended
 ``pass_buf``        in   1      buffer of the pass

@@ -69,8 +69,8 @@ For an error ``x`` (8 fraction bits)::
 
 where ``e = floor(qp / 6)``. ``D`` is 20 bits, in units of 1/128 of a squared
 step at QP below 6, and the shift by ``e`` weights higher QPs more heavily.
-An error of 2**17 or more always saturates, so the zero candidate's squarer
-needs only 17 bits of ``u`` and a saturation flag.
+An error of 2**15 or more always saturates, so the zero candidate's squarer
+needs only 15 bits of ``u`` and a saturation flag.
 
 Rate
 ~~~~
@@ -100,7 +100,9 @@ candidate is ``D + L``, below 2**21.
 Context classes
 ~~~~~~~~~~~~~~~
 
-Each engine's rate table has ``2C`` rows of 64 bits, ``C = CLASSES`` rows for
+Every bin cost written into a rate table is at most 112 (``LUT[0]``), and an
+engine may store a row in a narrower form that relies on this. Each engine's
+rate table has ``2C`` rows of 64 bits, ``C = CLASSES`` rows for
 luma (``coef_comp = 0``) followed by ``C`` rows for chroma (``coef_comp`` 1, 2
 or 3). A row holds ``b0`` in bits 7:0 up to ``b7`` in bits 63:56. ``C`` is a
 multiple of 8, and ``C/8`` is the number of position regions. A class is a
@@ -373,8 +375,8 @@ Clock gating
 Clock gates are ``ICG`` cells behind ``dq_clock_gate``, with the test enable on
 ``scan_en``. Gating has three levels:
 
-* An engine root gate stops the engine when it holds no coefficient and waits
-  for no pass.
+* An engine root gate stops the engine's pipeline and traceback when no
+  coefficient is in flight and the traceback is idle.
 * Stage gates follow the valid pipeline, and the multiplier and squarer inputs
   are held when their stage is empty.
 * Row gates on the rate table, the lambda table and the scale registers open
@@ -383,9 +385,10 @@ Clock gates are ``ICG`` cells behind ``dq_clock_gate``, with the test enable on
 The lane's skid and port registers sit on a leaf gate outside the root gate,
 enabled by ``coef_valid`` and ``coef_ready`` at the pins, so the first
 coefficient into an idle engine is captured and opens the root gate for the
-next edge. The engine's copies of the configuration (scale table, enable) and
-its table state are also outside the root gate, on leaf gates that open on an
-update, so an idle engine never misses one. Under 3% of flops are ungated.
+next edge. The rate table, the engine's copies of the configuration (scale
+table, enable) and its table state are also outside the root gate, on leaf
+gates that open on an update, so an idle engine never misses one and a pass
+does not open the root gate. Under 3% of flops are ungated.
 
 Scan
 ~~~~
