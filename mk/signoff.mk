@@ -1,0 +1,39 @@
+# Sign-off runs of both levels
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+
+# checks that CI runs on the RTL
+BENCH_CHECKS := lock,design,bench,mutants
+
+.PHONY: bench bench-engine bench-top
+bench: bench-engine bench-top ## RTL checks of both levels (lock, design, bench, mutants)
+
+bench-engine: ## RTL checks of dq_engine
+	$(SIGNOFF) run signoff/dq_engine.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/dq_engine.bench -j $(SIGNOFF_JOBS)
+
+bench-top: ## RTL checks of dq_quant
+	$(SIGNOFF) run signoff/dq_quant.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/dq_quant.bench -j $(SIGNOFF_JOBS)
+
+# The engine is judged on its placed database, the top on its netlist, which CI does not place.
+.PHONY: early early-engine early-top
+early: early-engine early-top ## constraints and taps of both levels before routing
+
+early-engine: ## constraints and taps of the placed dq_engine
+	$(SIGNOFF) run signoff/dq_engine.toml --early $(BUILD)/dq_engine/placed.odb -j $(SIGNOFF_JOBS)
+
+early-top: ## constraints of the synthesized dq_quant
+	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS)
+
+.PHONY: signoff signoff-engine signoff-top signoff-validate
+signoff: signoff-engine signoff-top ## whole sign-off runs, engine first
+
+signoff-engine: ## whole sign-off run of dq_engine
+	$(SIGNOFF) run signoff/dq_engine.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: ## whole sign-off run of dq_quant
+	$(SIGNOFF) run signoff/dq_quant.toml -j $(SIGNOFF_JOBS)
+
+signoff-validate: ## read both sign-off configurations
+	$(SIGNOFF) validate signoff/dq_engine.toml
+	$(SIGNOFF) validate signoff/dq_quant.toml

@@ -1,0 +1,75 @@
+include = "signoff/dq_engine.limits.toml"
+design = "designs/dq_engine.json"
+
+[files]
+synth = "build/dq_engine/synth.v"
+odb = "build/dq_engine/final.odb"
+gds = "build/dq_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dq_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dq_engine_shift.sdc"]
+
+# Port budgets at the engine's pins (Timing constraints, Engine budgets)
+[[timing.port]]
+name = "coef_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "lvl_*"
+modes = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[power]
+workload = "test=workload"
+
+# survivor ring
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# the top's context buffers, which the bench simulates around the engine
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties the scan outputs low"

@@ -1,0 +1,88 @@
+include = "signoff/dq_quant.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dq_quant/synth.v"
+odb = "build/dq_quant/final.odb"
+gds = "build/dq_quant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dq_quant_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dq_quant_shift.sdc"]
+
+# Scan pins and shift mode are the implementation's (Timing constraints, Scan pins).
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[power]
+workload = "test=workload"
+
+# memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# hardened engine, from its own build
+[[macro]]
+name = "dq_engine"
+lef = "build/dq_engine/views/dq_engine.lef"
+gds = "build/dq_engine/final.gds"
+lib = { slow = "build/dq_engine/views/dq_engine_slow.lib", typical = "build/dq_engine/views/dq_engine_typical.lib", fast = "build/dq_engine/views/dq_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties the scan outputs low"
+
+# configuration handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req"]
+reason = "four-phase request from the clk_cfg host into u_config.u_request_sync on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.core_ack"]
+reason = "core acknowledge back through u_config.u_ack_sync on clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_we", "cfg_addr", "cfg_wdata"]
+reason = "the host holds write enable, address and data until cfg_ack, and the capture gate opens only after the synchronized request"
+
+# The host, outside the netlist, qualifies the read data by cfg_ack, so no structure here can show it.
+[[crossing]]
+scheme = "other"
+from = ["u_config.read_data"]
+reason = "read data is loaded four core cycles before the acknowledge rises and held until cfg_req falls, and the host samples it only with cfg_ack high"
+
+# No mode is named: once the scan flops are in, every scan enable is held at 1 in shift
+# mode, which is then not searched, so an entry of that mode alone would match nothing.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+reason = "asynchronous assertion into two flops, released through two plain flops on the same clock"
