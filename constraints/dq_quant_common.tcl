@@ -76,7 +76,8 @@ set_false_path -hold -from $cfg_held
 
 # acknowledge
 # The core acknowledge enters the first stage of the two-flop synchronizer on clk_cfg.
-set ack_first_stage [get_cells {u_config.u_ack_sync.meta*}]
+# Only the data pin is named, so the scan input of the same flop keeps its shift timing.
+set ack_first_stage [get_pins {u_config.u_ack_sync.meta*/D}]
 set_max_delay -ignore_clock_latency 1176 -to $ack_first_stage
 set_false_path -hold -to $ack_first_stage
 

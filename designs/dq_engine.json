@@ -53,8 +53,9 @@
       "+test=config",
       "+test=context",
       "+test=corners",
-      "+test=groups",
-      "+test=protocol"
+      "+test=groups +seed=3",
+      "+test=protocol",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

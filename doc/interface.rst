@@ -78,7 +78,8 @@ is empty is loaded at its transfer edge. A word that waited in the skid
 register is loaded at the ``clk_core`` edge that raises ``coef_ready`` again.
 ``lvl_valid`` has no ready, so the entropy coder must take every level.
 ``lvl_first`` and ``lvl_last`` mark the block's first and last level (both on a
-one-coefficient block).
+one-coefficient block). ``lvl_data`` holds the lane's last level while
+``lvl_valid`` is low.
 
 Context-state load
 ~~~~~~~~~~~~~~~~~~
@@ -119,7 +120,8 @@ Registers
 Registers are 32 bits at 32-bit aligned byte addresses. Bits not listed read 0
 and ignore writes. Unmapped addresses, including every address whose bits 1:0
 are not zero, read 0 and ignore writes, and their accesses are acknowledged
-normally. After a write, ``cfg_rdata`` holds no defined value.
+normally. After a write, ``cfg_rdata`` holds no defined value. A read ignores
+``cfg_wdata`` and changes no register.
 
 ==============  ==========  ======  ============  ============================================================
 address         name        access  reset         meaning

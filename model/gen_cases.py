@@ -453,8 +453,125 @@ def protocol(classes):
     return case, about, {"blocks_bubble.hex": [bubble]}
 
 
+# near ties
+
+def tie_lambda(rng):
+    """LAMBDA from 8 to 2048 times 2^floor(q/6), log-uniform. The top of the range
+    lets a zero level compete with levels two steps away."""
+    return [min(0xFFFF, round(2 ** rng.uniform(3, 11) * (1 << (qp // 6)))) for qp in range(64)]
+
+
+def winner(offers):
+    best = offers[0]
+    for offer in offers[1:]:
+        if dq.beats(offer, best):
+            best = offer
+    return best
+
+
+def column_offers(case, block, pos, coef, trellis):
+    """Offers (cost, magnitude, origin) into each state for one coefficient."""
+    costs, live, template_old, _ = trellis
+    qp = block["qp"]
+    u = dq.scale(coef, qp, case.qscale)
+    errors = [[(magnitude, dq.distortion(error, qp // 6))
+               for magnitude, error in dq.candidates(u, quantizer)] for quantizer in (0, 1)]
+    row_base = ((case.classes if block["comp"] else 0)
+                + 8 * dq.region(pos, block["size"], case.classes))
+    offers = [[] for _ in range(4)]
+    for origin in range(4):
+        if not live[origin]:
+            continue
+        bins = case.tables[block["ctx"]][row_base + template_old[origin][1]]
+        for magnitude, dist in errors[dq.QUANTIZER[origin]]:
+            cost = costs[origin] + dist + dq.rate_cost(case.lam[qp], dq.rate(magnitude, bins))
+            offers[dq.NEXT_STATE[origin][magnitude & 1]].append(
+                (cost & dq.COST_MASK, magnitude, origin))
+    return offers
+
+
+def next_column(offers, trellis):
+    """Path costs, live states and templates (after n - 2 and n - 1) past one column.
+    The blocks are short enough that no decision prunes a state."""
+    template_new = trellis[3]
+    winners = [winner(choices) if choices else None for choices in offers]
+    templates = [dq.INITIAL_TEMPLATE] * 4
+    for state, best in enumerate(winners):
+        if best:
+            clipped = min(best[1], 4)
+            templates[state] = (clipped, min(7, clipped + template_new[best[2]][0]))
+    return ([best[0] if best else 0 for best in winners], [best is not None for best in winners],
+            template_new, templates)
+
+
+def tie_coefficient(rng, case, block, pos, trellis, lowest, highest):
+    """A coefficient at which the winner of some state changes, found by bisection
+    between two random magnitudes. Its two best offers there differ by about one
+    cost step of the coefficient, QSCALE / 32."""
+    sign = rng.choice((-1, 1))
+
+    def winners_at(magnitude):
+        offers = column_offers(case, block, pos, sign * magnitude, trellis)
+        return [winner(choices)[1:] if choices else None for choices in offers]
+
+    for _ in range(6):
+        low, high = sorted(rng.sample(range(lowest, highest + 1), 2))
+        at_low, at_high = winners_at(low), winners_at(high)
+        changed = [state for state in range(4) if at_low[state] != at_high[state]]
+        if not changed:
+            continue
+        state = rng.choice(changed)
+        while high - low > 1:
+            middle = (low + high) // 2
+            if winners_at(middle)[state] == at_low[state]:
+                low = middle
+            else:
+                high = middle
+        return sign * rng.choice((low, high))
+    return sign * rng.randint(lowest, highest)
+
+
+# search windows (start, width) in quantizer steps
+TIE_WINDOWS = ((0, 1), (1, 1), (2, 1), (1, 2), (0, 4), (0, 8), (3, 4), (6, 4), (10, 8))
+
+
+def ties(classes):
+    rng = random.Random(8080)
+    # QSCALE near 48 makes one coefficient unit move a cost by about 1.5 at every QP
+    qscale = [37, 41, 45, 49, 53, 59]
+    case = Case("ties", classes, tie_lambda(rng), qscale,
+                [[rng.getrandbits(64) for _ in range(256)] for _ in range(2)])
+    for ctx in range(2):
+        for _ in range(600):
+            size = rng.randint(0, 10)
+            block = {"size": size, "comp": rng.randint(0, 3), "qp": rng.randint(0, 63), "ctx": ctx}
+            step = step_size(block["qp"], qscale)
+            count = rng.randint(1, min(48, 1 << size))
+            trellis = ([0, 0, 0, 0], [True, False, False, False],
+                       [dq.INITIAL_TEMPLATE] * 4, [dq.INITIAL_TEMPLATE] * 4)
+            coefs = []
+            for n in range(count):
+                pos = count - 1 - n
+                start, width = rng.choice(TIE_WINDOWS)
+                lowest = min(32000, int(start * step))
+                highest = min(32767, lowest + int(width * step))
+                coef = tie_coefficient(rng, case, block, pos, trellis, lowest, highest)
+                coefs.append(coef)
+                trellis = next_column(column_offers(case, block, pos, coef, trellis), trellis)
+            case.add(coefs, size, block["comp"], block["qp"], 0, ctx)
+    require(case.stats["cost_tie"] >= 800, "too few exact ties")
+    about = (
+        "Blocks of 1 to 48 coefficients at every QP, coef_size and coef_comp, each coefficient "
+        "chosen by bisection where the best offer into some state changes, so that many "
+        "compares are decided by a cost difference of 0 or 1. QSCALE is 37 to 59, LAMBDA[q] is "
+        "8 to 2,048 times 2^floor(q/6) at random, and both context sets are random words. "
+        "The blocks name lane 0 and are meant for every lane. model/gen_cases.py generated "
+        "the files.")
+    return case, about, {}
+
+
 CASES = {"workload": workload, "corners": corners, "groups": groups, "short": short,
-         "switch": switch, "protocol": protocol}
+         "switch": switch, "protocol": protocol, "ties": ties}
 
 
 def main(argv=None):

@@ -1729,12 +1729,15 @@ module dq_quant_tb;
     play(c, 0);
     expect_status("STATUS after traffic");
 
-    // PROTO_ERR is write-1-to-clear
+    // PROTO_ERR is write-1-to-clear. The last access before the stray words is a
+    // read of CTRL with cfg_wdata 0, and neither may touch CTRL or the engines.
+    cfg_expect(ADDR_CTRL, 32'hF, "CTRL before the stray words");
     push_item(1, stray_item());
     push_item(3, stray_item());
     wait_drained();
     if (!proto_model[1] || !proto_model[3] || proto_model[0] || proto_model[2]) fail("bench: stray words not modelled");
     expect_status("STATUS after stray words on lanes 1 and 3");
+    cfg_expect(ADDR_CTRL, 32'hF, "CTRL after a read of CTRL and protocol errors");
     cfg_write(ADDR_STATUS, 32'h2);
     expect_status("STATUS after clearing PROTO_ERR 1");
     cfg_write(ADDR_STATUS, 32'h0);
@@ -1944,6 +1947,15 @@ module dq_quant_tb;
     play(c, 0);
   endtask
 
+  task automatic test_ties();
+    int c;
+    load_case("ties", c);
+    start_run();
+    apply_config(c);
+    lists_on_all_lanes(c);
+    play(c, 0);
+  endtask
+
   task automatic test_groups();
     int c;
     int first_pass;
@@ -2083,6 +2095,7 @@ module dq_quant_tb;
       "corners": test_corners();
       "groups": test_groups();
       "protocol": test_protocol();
+      "ties": test_ties();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_pass();
