@@ -1,0 +1,170 @@
+Floorplan
+=========
+
+The quantizer is one rectangle, long side east-west, at 1.6:1. The four engines
+are hardened once as ``dq_engine`` and placed as horizontal stripes on the west,
+engine 0 at the south. Each stripe's west edge meets the core's west edge, so a
+lane's ``coef_*`` pins face the engine's own lane pins across the core margin.
+The shared column on the east holds the two context buffers, the converter and
+the configuration logic, and every engine talks to it across its own east edge.
+
+Inside an engine, data flows west to east: lane input, candidates, rate table
+and lambda products, add-compare-select, then the traceback between its two ring
+macros. Both ring macros face the traceback logic, so the survivor columns are
+written and read across one short gap.
+
+The numbers below come from the first synthesis of both levels. The derivation
+is in ``flow/floorplan.py``, which writes ``flow/floorplan.mk``, and ``make
+floorplan-numbers`` runs it again on new counts. ``make check-floorplan`` checks
+the placed databases against the rules on this page, and ``make pictures`` draws
+them, each engine's cells coloured by unit:
+
+.. image:: floorplan.png
+
+Outline
+-------
+
+Utilization is counted over the whole block: the standard cells of both levels
+and every macro, over the top's core. Cell areas include the scan flops, which
+are larger than the plain flops that synthesis maps.
+
+================================  ===========  ==========  ===============
+item                              cells        area (um2)  of it scan (um2)
+================================  ===========  ==========  ===============
+one engine, standard cells        38,126       5,494       404
+one engine, two ring macros                    468
+shared part, standard cells       12,256       1,564       113
+shared part, two context buffers               1,405
+whole block                       164,760      26,819
+================================  ===========  ==========  ===============
+
+At 53% the core needs 50,601 um2. A 1.6:1 rectangle of that area is 177.8 um
+tall, so a stripe is a quarter of that, rounded to 2.16 um (eight rows, and a
+whole number of M4 tracks). The engine's width follows from its own area at
+53% over the stripe, and the shared column's width from the shared area over
+the full height.
+
+==========================  ====================  =========================
+figure                      value                 rule
+==========================  ====================  =========================
+stripe (engine) height      45.36 um              at least 33.94 um
+engine width                248.40 um             multiple of 0.432 um
+shared column width         31.10 um              at least 29.68 um
+top core                    279.50 x 181.44 um    aspect 1.54
+top die                     283.82 x 185.76 um    2.16 um margin
+utilization                 52.9%                 53% target, 3 points either way
+==========================  ====================  =========================
+
+The smallest stripe holds a ring macro (28 um) at 2.16 um, its 2.16 um halo, a
+few rows above it and the core margin. The smallest shared column holds a
+context buffer (16.72 um) with halos on both sides and some logic at its pins.
+The aspect comes out at 1.54 rather than 1.6 because the stripe height is
+rounded to 2.16 um.
+
+Engine
+------
+
+The engine's die is the stripe, with its core 0.54 um inside on every side.
+The ring macros sit at y = 2.16 um, so their M4 pins fall on track. Ring B is
+in R0 with its pins west, 4.32 um from the core's east edge. Ring A is mirrored
+(MY) with its pins east, a gap west of ring B. The gap holds the traceback
+logic at the engine's own cell density plus a halo on each side:
+
+==================================  =========
+figure                              value
+==================================  =========
+traceback cells (with scan)         351 um2
+free-area utilization in the core   54.2%
+gap between the ring macros         19.01 um
+logic west of ring A                205 um
+==================================  =========
+
+The lane input pins (``coef_*``, ``coef_ready``) are on the west edge. Every
+other pin, ``lvl_*`` and the whole boundary to the shared part, clock, reset
+and scan included, is on the east edge. Signals route on M2 to M6.
+
+Top
+---
+
+The engines are stacked from the south at the core's west edge, in lane order,
+without gaps. The context buffers sit in R0 at the east side of the shared
+column, 4.32 um from the core's east edge, with their pins west toward the
+converter. Buffer 0 is below and buffer 1 above an 8.64 um channel at
+mid-height, which carries the ``ctx_*`` pins in. Signals route on M2 to M7, and
+only M7 crosses an engine.
+
+=====================  ======  ==============================================
+pins                   edge    place
+=====================  ======  ==============================================
+``coef_*`` of lane k   west    within engine k's stripe
+``lvl_*`` of lane k    east    within engine k's stripe, clear of the channel
+``ctx_*``              east    within the 8.64 um channel at mid-height
+``cfg_*``              south   east half of the shared column
+clocks, resets, scan   south   west half of the shared column
+=====================  ======  ==============================================
+
+The top's ports are not buffered. A lane pin meets its engine's pin across the
+2.16 um margin, where no row could take a buffer, and the lane outputs cross the
+shared column on straight wires.
+
+Macros and halos
+----------------
+
+Every macro is in R0 or MY, locked, on the site grid (0.054 x 0.27 um), and has
+a 2.16 um halo, which the tap-cell step keeps free of rows. The engines are
+placed at multiples of 2.16 um, so their M4 pins are on the top's tracks too.
+
+Power grid
+----------
+
+=======  ========  ==========  ==========  =====================================
+level    layer     width (um)  pitch (um)  role
+=======  ========  ==========  ==========  =====================================
+both     M1, M2    0.018       0.54        rails along the rows
+both     M5        0.12        5.4         straps, which also cross the macros' M4
+                                           supply rails
+both     M6        0.288       5.4         straps; the engine's supply pins
+top      M7        0.544       10.8        straps over the whole top, joined to
+                                           every engine's M6 pins; the top's
+                                           supply pins
+top      M6, M7    0.544                   core ring in the margin, 0.2 um
+                                           outside the core
+=======  ========  ==========  ==========  =====================================
+
+At the top, the M5 and M6 straps stay in the shared column, because the engines
+block M1 to M6. The straps over the engines are joined through the engines' own
+pins, and those of the shared column through its M6 straps, but no strap belongs
+to both. The core ring joins the two, so each supply net is one grid within the
+block and does not wait for the chip's M8. Vias between M6 and M7 use a cut
+pitch of 0.078 um, since the kit's generated pitch breaks the V6 spacing of the
+sign-off deck. M8 and M9 are left to the chip.
+
+Scan
+----
+
+Every plain flop is swapped for its scan twin as the synthesized netlist is
+linked, before the constraints are read, so that no exception loses the flop it
+names. The chains are stitched by location after the first global placement,
+which runs before the pins are placed. A chain leaves its scan pins, runs away
+from them along one half of its band and returns along the other. ``SDFHx1`` has only ``QN``, so each chain inverts at
+every stage.
+
+=========  ======  ============  ========  ======================================
+level      chains  ports         clock     band
+=========  ======  ============  ========  ======================================
+engine     4       0 to 3        clk_core  one quarter of the flops each, by height
+top        2       16 and 17     clk_core  one half each, by position along the
+                                           south edge
+top        1       18            clk_cfg   all clk_cfg flops
+=========  ======  ============  ========  ======================================
+
+The reset synchronizers' asynchronous flops have no scan twin and stay out. A
+flop that captures from the other clock is followed in its chain by the one flop
+that it feeds, so a synchronizer's first stage drives only its second stage. A
+chain neither starts nor ends on such a flop. At the end it would drive the
+scan port, and at the start the crossing's delay bound would also cover the
+path from the port.
+
+The engine's scan pins are on its east edge and the top's on the south edge.
+Scan ports 0 to 15 of the top pass straight to the engines' chains, four to
+each engine in lane order.

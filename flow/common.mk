@@ -1,0 +1,51 @@
+# ORFS settings shared by dq_engine and dq_quant on ASAP7
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+export PLATFORM = asap7
+
+DQ_FLOORPLAN ?= $(FLOW_ROOT)/floorplan.mk
+-include $(DQ_FLOORPLAN)
+
+# RTL, development folders ahead of rtl/ when given
+DQ_RTL_FOLDERS ?= $(PROJECT_ROOT)/rtl
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES := $(shell python3 $(FLOW_ROOT)/rtl_files.py $(DESIGN_NAME) $(DQ_RTL_FOLDERS))
+
+# The flow drops SDC_FILE after synthesis, so the checks get their own copy of the path.
+export DQ_SDC_FILE = $(SDC_FILE)
+
+# synthesis
+# LVT comes first, so flops and clock buffers are LVT. The stock adder map and
+# Yosys's own ABC pass are left out, since both map arithmetic slowly on this kit.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# corners for every OpenROAD stage
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DQ_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DQ_FAST_LIBS)
+
+# scan flops go in as the netlist is linked, ahead of the constraints
+export POST_SYNTH_TCL = $(FLOW_ROOT)/scan_swap.tcl
+
+# floorplan
+export MIN_ROUTING_LAYER = M2
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_ROWS_HALO_X = $(DQ_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(DQ_MACRO_HALO)
+export MACRO_PLACE_HALO = $(DQ_MACRO_HALO) $(DQ_MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/macros.tcl
+export PDN_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/check_place.tcl
+export PLACE_DENSITY_LB_ADDON = 0.2
+
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,30 @@
+# dq_quant: the quantizer top, with four dq_engine partitions
+
+export DESIGN_NAME = dq_quant
+export DESIGN_NICKNAME = dq_quant
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/dq_quant_func.sdc
+
+# The engines are black boxes here and come in as the views of the placed engine.
+DQ_ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/dq_engine/views
+export SYNTH_BLACKBOXES = dq_engine
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(DQ_ENGINE_VIEWS)/dq_engine.lef
+# The engine's RTL is read for the black box's ports, so its macro must be known too.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export DQ_SLOW_LIBS = $(DQ_ENGINE_VIEWS)/dq_engine_slow.lib
+export DQ_FAST_LIBS = $(DQ_ENGINE_VIEWS)/dq_engine_fast.lib
+
+export DIE_AREA = $(DQ_TOP_DIE_AREA)
+export CORE_AREA = $(DQ_TOP_CORE_AREA)
+export MAX_ROUTING_LAYER = M7
+
+# Lane pins meet the engines' pins across the margin, where no row can take a buffer.
+export DONT_BUFFER_PORTS = 1
+
+# two chains of clk_core flops and one of clk_cfg flops, pins on the south edge
+export DQ_SCAN_CHAINS = clk_core:16 clk_core:17 clk_cfg:18
+export DQ_SCAN_PIN_SIDE = south
+# clock of each input port, first match, for telling crossings
+export DQ_PORT_CLOCKS = cfg_*:clk_cfg *:clk_core

@@ -1,0 +1,61 @@
+# Views of the placed engine for the top: the abstract LEF, or the Liberty model
+# of the one corner loaded in this session. With two corners loaded, the fast
+# model would get the slow clock-to-output.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(DQ_VIEW_DB)
+read_sdc $::env(DQ_VIEW_SDC)
+source $::env(SET_RC_TCL)
+
+if { $::env(DQ_VIEW) == "lef" } {
+  write_abstract_lef -bloat_occupied_layers $::env(DQ_VIEW_OUTPUT)
+
+  # The engine's router may use the margins outside its core, so every
+  # obstruction is widened to the whole die.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr { [$die xMin] / double($dbu) }] \
+    [expr { [$die yMin] / double($dbu) }] [expr { [$die xMax] / double($dbu) }] \
+    [expr { [$die yMax] / double($dbu) }]]
+  set channel [open $::env(DQ_VIEW_OUTPUT)]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if { $start < 0 || $end < 0 } {
+    utl::error FLW 941 "no obstruction section in $::env(DQ_VIEW_OUTPUT)"
+  }
+  set section [regsub -all {RECT[^;]*;} [string range $text $start $end] $die_rect]
+  set channel [open $::env(DQ_VIEW_OUTPUT) w]
+  puts -nonewline $channel [string replace $text $start $end $section]
+  close $channel
+} else {
+  if { [llength $::env(CORNERS)] != 1 } {
+    utl::error FLW 940 "a timing view needs exactly one corner, not $::env(CORNERS)"
+  }
+  estimate_parasitics -placement
+  # the model carries no source latency of its own
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
+    -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
+
+  # The model propagates the clock through the unbuilt tree even when the clock
+  # is ideal, and gave insertions of 0.36 to 1.4 ns on the placed engine. Both
+  # levels are timed with ideal clocks until the tree is built, so the clock
+  # tree paths are zeroed.
+  set channel [open $::env(DQ_VIEW_OUTPUT)]
+  set text [read $channel]
+  close $channel
+  set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
+  set count [regsub -all $tree_path $text {\10\20\3} text]
+  if { $count != 2 } {
+    utl::error FLW 942 "expected two clock tree paths in $::env(DQ_VIEW_OUTPUT), found $count"
+  }
+  set channel [open $::env(DQ_VIEW_OUTPUT) w]
+  puts -nonewline $channel $text
+  close $channel
+}

@@ -1,0 +1,156 @@
+# Physical flow of dq_engine and dq_quant through placement, with ORFS on ASAP7
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+ENGINE_SDC ?= constraints/dq_engine_func.sdc
+TOP_SDC ?= constraints/dq_quant_func.sdc
+
+# Extra ORFS variables for both levels, for trials only (say SYNTH_ARGS=...).
+FLOW_ARGS ?=
+
+# The platform overwrites DONT_USE_CELLS in its own file, so it is set here.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ENGINE_DIR := $(BUILD)/dq_engine
+TOP_DIR := $(BUILD)/dq_quant
+ENGINE_RESULTS := $(ENGINE_DIR)/results/asap7/dq_engine/base
+TOP_RESULTS := $(TOP_DIR)/results/asap7/dq_quant/base
+VIEWS := $(ENGINE_DIR)/views
+
+CELL_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+
+# $(call orfs,LEVEL,SDC) runs the ORFS makefile for one level
+orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(ROOT)/$(BUILD)/$(1) \
+	SDC_FILE=$(abspath $(2)) \
+	NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(FLOW_ARGS)
+
+# $(call stamp,LEVEL,SDC,STAGE,FILES,SKIP) rewrites a stage's manifest when its inputs change.
+# The files that an SDC sources lie beside it and count as inputs too.
+stamp = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) --skip $(5) -- $(call orfs,$(1),$(2))
+sdc_files = $(if $(filter-out synth,$(3)),$(wildcard $(dir $(2))$(1)_*))
+
+need_sdc = @test -f $(1) || { echo "flow: no SDC at $(1)"; exit 1; }
+
+.PHONY: synth-engine synth-top place-engine place-top views-engine \
+	check-floorplan check-floorplan-broken pictures floorplan-numbers FORCE
+
+FORCE:
+
+# ---------------------------------------------------------------- dq_engine
+
+synth-engine: $(ENGINE_DIR)/synth.v ## synthesize dq_engine and count its cells by unit
+
+$(ENGINE_DIR)/stamps/synth: FORCE
+	$(call need_sdc,$(ENGINE_SDC))
+	@$(call stamp,dq_engine,$(ENGINE_SDC),synth,,SDC_FILE ADDITIONAL_LEFS POST_SYNTH_TCL)
+
+$(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/stamps/synth
+	rm -f $@
+	$(call orfs,dq_engine,$(ENGINE_SDC)) do-yosys-canonicalize do-yosys
+	$(PYTHON) flow/units.py $(ENGINE_RESULTS)/1_2_yosys.v dq_engine \
+		--lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+		--json $(ENGINE_DIR)/units.json | tee $(ENGINE_DIR)/units.txt
+	cp $(ENGINE_RESULTS)/1_2_yosys.v $@
+
+$(ENGINE_DIR)/stamps/floorplan: $(ENGINE_DIR)/synth.v FORCE
+	@$(call stamp,dq_engine,$(ENGINE_SDC),floorplan,$(ENGINE_DIR)/synth.v flow/scan_swap.tcl)
+
+# The netlist is linked again from here on, so a new SDC does not resynthesize.
+# It is linked without constraints, and the scan swap reads the SDC after it.
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_DIR)/stamps/floorplan
+	echo "# read after the scan swap" > $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(call orfs,dq_engine,$(ENGINE_SDC)) do-1_synth do-floorplan
+
+$(ENGINE_DIR)/stamps/place: $(ENGINE_RESULTS)/2_floorplan.odb FORCE
+	@$(call stamp,dq_engine,$(ENGINE_SDC),place,$(ENGINE_DIR)/stamps/floorplan)
+
+place-engine: $(ENGINE_DIR)/placed.odb ## place dq_engine through detailed placement, checked after global placement
+
+$(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/stamps/place
+	rm -f $@
+	$(call orfs,dq_engine,$(ENGINE_SDC)) do-3_1_place_gp_skip_io do-3_2_place_iop \
+		do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(ENGINE_RESULTS)/3_place.odb $@
+
+views-engine: $(VIEWS)/dq_engine.lef ## abstract LEF and slow and fast Liberty of the placed engine
+
+$(VIEWS)/stamp: $(ENGINE_DIR)/placed.odb FORCE
+	mkdir -p $(VIEWS)
+	sha256sum $(ENGINE_DIR)/stamps/place flow/write_views.tcl $(wildcard $(dir $(ENGINE_SDC))dq_engine_*) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/dq_engine.lef: $(VIEWS)/stamp
+	for view in lef slow fast; do \
+		case $$view in lef) output=$(VIEWS)/dq_engine.lef ;; *) output=$(VIEWS)/dq_engine_$$view.lib ;; esac; \
+		$(call orfs,dq_engine,$(ENGINE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$view CORNERS=$$([ $$view = lef ] && echo slow || echo $$view) \
+			DQ_VIEW=$$view DQ_VIEW_DB=$(ROOT)/$(ENGINE_DIR)/placed.odb \
+			DQ_VIEW_SDC=$(abspath $(ENGINE_SDC)) DQ_VIEW_OUTPUT=$(ROOT)/$$output || exit 1; \
+	done
+
+# ---------------------------------------------------------------- dq_quant
+
+synth-top: $(TOP_DIR)/synth.v ## synthesize dq_quant with the engines as black boxes
+
+$(TOP_DIR)/stamps/synth: FORCE
+	$(call need_sdc,$(TOP_SDC))
+	@$(call stamp,dq_quant,$(TOP_SDC),synth,,SDC_FILE ADDITIONAL_LEFS POST_SYNTH_TCL)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
+	rm -f $@
+	$(call orfs,dq_quant,$(TOP_SDC)) do-yosys-canonicalize do-yosys
+	$(PYTHON) flow/units.py $(TOP_RESULTS)/1_2_yosys.v dq_quant \
+		--lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+		--json $(TOP_DIR)/units.json | tee $(TOP_DIR)/units.txt
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(VIEWS)/dq_engine.lef FORCE
+	@$(call stamp,dq_quant,$(TOP_SDC),floorplan,$(TOP_DIR)/synth.v flow/scan_swap.tcl)
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	echo "# read after the scan swap" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,dq_quant,$(TOP_SDC)) do-1_synth do-floorplan
+
+$(TOP_DIR)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	@$(call stamp,dq_quant,$(TOP_SDC),place,$(TOP_DIR)/stamps/floorplan)
+
+place-top: $(TOP_DIR)/placed.odb ## place dq_quant on the engine views, checked after global placement
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/stamps/place
+	rm -f $@
+	$(call orfs,dq_quant,$(TOP_SDC)) do-3_1_place_gp_skip_io do-3_2_place_iop \
+		do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# ---------------------------------------------------------------- floorplan
+
+floorplan-numbers: $(ENGINE_DIR)/synth.v $(TOP_DIR)/synth.v ## derive flow/floorplan.mk from both synthesis counts
+	$(PYTHON) flow/floorplan.py $(ENGINE_DIR)/units.json $(TOP_DIR)/units.json --output flow/floorplan.mk
+
+CHECK_FLOORPLAN = openroad -no_splash -python -exit flow/check_floorplan.py \
+	--engine $(ENGINE_DIR)/placed.odb --top $(TOP_DIR)/placed.odb
+
+check-floorplan: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## check the floorplan rules on both placed databases
+	$(CHECK_FLOORPLAN)
+
+check-floorplan-broken: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the floorplan check must fail on a broken copy
+	$(CHECK_FLOORPLAN) --break $(BUILD)/flowB/floorplan-broken; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-floorplan-broken: the broken copy failed, as it must"; \
+	else echo "check-floorplan-broken: expected a failure, got exit $$status"; exit 1; fi
+
+pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## PNG of each placed level, and a small one for the README
+	openroad -no_splash -python -exit flow/picture_dump.py $(ENGINE_DIR)/placed.odb $(ENGINE_DIR)/placed.json
+	openroad -no_splash -python -exit flow/picture_dump.py $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.json
+	klayout -zz -r flow/picture_draw.py -rd engine_json=$(ENGINE_DIR)/placed.json -rd top_json=$(TOP_DIR)/placed.json \
+		-rd engine_png=$(ENGINE_DIR)/placed.png -rd top_png=$(TOP_DIR)/placed.png -rd small_png=doc/floorplan.png
