@@ -126,7 +126,7 @@ normally. After a write, ``cfg_rdata`` holds no defined value. A read ignores
 ==============  ==========  ======  ============  ============================================================
 address         name        access  reset         meaning
 ==============  ==========  ======  ============  ============================================================
-0x0000          ``ID``      RO      0x4451\_2001  bits 31:16 are 0x4451, bits 15:8 are ``CLASSES`` (32), bits 7:0 the revision
+0x0000          ``ID``      RO      0x4451\_1801  bits 31:16 are 0x4451, bits 15:8 are ``CLASSES`` (24), bits 7:0 the revision
 0x0004          ``CTRL``    RW      0x0000000F    bits 3:0 enable engines 0 to 3
 0x0008          ``STATUS``  mixed   0x00000000    bits 3:0 ``PROTO_ERR`` of lanes 0 to 3 (write 1 to clear); bits 5:4 buffer 0 and 1 loaded (RO); bits 7:6 buffer 0 and 1 loading (RO)
 0x0010 + 4i     ``QSCALE``  RW      see below     bits 15:0, forward scale for ``qp mod 6 = i``, ``i`` = 0 to 5

@@ -145,7 +145,7 @@ register after ``n - 2`` belongs to whichever path reached state 1 at
 The model and the RTL compute exactly this.
 
 Worked example (luma, ``coef_size = 4``, ``coef_last = 3``, so positions 3 to 0
-are regions 1, 0, 0 and 0 with ``C = 32``):
+are regions 1, 0, 0 and 0 with ``C = 24``):
 
 ====  =====  ==============================  ===========================================
 n     pos    templates read by the rate      note

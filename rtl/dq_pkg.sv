@@ -2,7 +2,7 @@
 package dq_pkg;
 
   // context classes per component in each rate table (24 to 48, a multiple of 8)
-  localparam int CLASSES = 32;
+  localparam int CLASSES = 24;
   localparam int REGIONS = CLASSES / 8;
   localparam int TABLE_ROWS = 2 * CLASSES;
   localparam int ROW_BITS = $clog2(TABLE_ROWS);
