@@ -13,7 +13,7 @@ and lambda products, add-compare-select, then the traceback between its two ring
 macros. Both ring macros face the traceback logic, so the survivor columns are
 written and read across one short gap.
 
-The numbers below come from the first synthesis of both levels. The derivation
+The numbers below come from the synthesis of both levels at ``CLASSES = 24`` (run R01). The derivation
 is in ``flow/floorplan.py``, which writes ``flow/floorplan.mk``, and ``make
 floorplan-numbers`` runs it again on new counts. ``make check-floorplan`` checks
 the placed databases against the rules on this page, and ``make pictures`` draws
@@ -31,14 +31,14 @@ are larger than the plain flops that synthesis maps.
 ================================  ===========  ==========  ===============
 item                              cells        area (um2)  of it scan (um2)
 ================================  ===========  ==========  ===============
-one engine, standard cells        38,126       5,494       404
+one engine, standard cells        33,970       4,930       344
 one engine, two ring macros                    468
-shared part, standard cells       12,256       1,564       113
+shared part, standard cells       12,233       1,569       113
 shared part, two context buffers               1,405
-whole block                       164,760      26,819
+whole block                       148,113      24,568
 ================================  ===========  ==========  ===============
 
-At 53% the core needs 50,601 um2. A 1.6:1 rectangle of that area is 177.8 um
+At 53% the core needs 46,354 um2. A 1.6:1 rectangle of that area is 170.2 um
 tall, so a stripe is a quarter of that, rounded to 2.16 um (eight rows, and a
 whole number of M4 tracks). The engine's width follows from its own area at
 53% over the stripe, and the shared column's width from the shared area over
@@ -47,18 +47,18 @@ the full height.
 ==========================  ====================  =========================
 figure                      value                 rule
 ==========================  ====================  =========================
-stripe (engine) height      45.36 um              at least 33.94 um
-engine width                248.40 um             multiple of 0.432 um
-shared column width         31.10 um              at least 29.68 um
-top core                    279.50 x 181.44 um    aspect 1.54
-top die                     283.82 x 185.76 um    2.16 um margin
+stripe (engine) height      43.20 um              at least 33.94 um
+engine width                235.87 um             multiple of 0.432 um
+shared column width         32.83 um              at least 29.68 um
+top core                    268.70 x 172.80 um    aspect 1.55
+top die                     273.02 x 177.12 um    2.16 um margin
 utilization                 52.9%                 53% target, 3 points either way
 ==========================  ====================  =========================
 
 The smallest stripe holds a ring macro (28 um) at 2.16 um, its 2.16 um halo, a
 few rows above it and the core margin. The smallest shared column holds a
 context buffer (16.72 um) with halos on both sides and some logic at its pins.
-The aspect comes out at 1.54 rather than 1.6 because the stripe height is
+The aspect comes out at 1.55 rather than 1.6 because the stripe height is
 rounded to 2.16 um.
 
 Engine
@@ -73,10 +73,10 @@ logic at the engine's own cell density plus a halo on each side:
 ==================================  =========
 figure                              value
 ==================================  =========
-traceback cells (with scan)         351 um2
-free-area utilization in the core   54.2%
-gap between the ring macros         19.01 um
-logic west of ring A                205 um
+traceback cells (with scan)         352 um2
+free-area utilization in the core   54.3%
+gap between the ring macros         19.87 um
+logic west of ring A                192 um
 ==================================  =========
 
 The lane input pins (``coef_*``, ``coef_ready``) are on the west edge. Every

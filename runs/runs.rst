@@ -19,3 +19,47 @@ something has a record in this folder.
      - DRC
      - area (um2)
      - record
+   * - R01
+     - dq_engine
+     - 0032f00
+     - synthesis at 24, 32, 48 classes
+     -
+     -
+     -
+     -
+     -
+     - 4,624 (C = 24)
+     - r01_first_synthesis.rst
+   * - R02 run 1
+     - dq_engine
+     - none (a first engine RTL, never committed)
+     - detailed placement
+     - -35.1
+     - -190.5
+     - not run
+     - not run
+     - not run
+     - 5,631
+     - r02_engine_placement.rst
+   * - R02
+     - dq_engine
+     - b51cdec
+     - detailed placement
+     - +49.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,542
+     - r02_engine_placement.rst
+   * - R03
+     - dq_quant
+     - b51cdec
+     - detailed placement
+     - +185.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 43,758 (engines as macros)
+     - r03_top_placement.rst
