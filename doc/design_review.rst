@@ -59,15 +59,17 @@ First review
      - One-hot activity select, rates of every candidate formed a stage
        earlier, lambda times rate and the distortion add in the rate cycle,
        path-cost add in the ACS cycle (specification, Pipeline).
-     - placed timing of ``dq_engine`` at SS with both loops' worst paths in
-       the run record
+     - run R02: the first RTL missed by 25 ps on the rate loop; the rebuilt
+       rate stage places with +49.6 ps, the loops near +60 ps (rate) and
+       +110 ps (ACS)
    * - R6
      - Four 64-bit read ports, twelve products, a scale multiplier and five
        squarers put one engine near 20,000 cells, against 10,000.
      - high
      - The engine is a hardened partition, the outline follows the first
        synthesis count, and ``CLASSES`` is set nearest the requirement's size.
-     - first synthesis count by unit in the run record
+     - run R01: 32,094 logic cells an engine at 24 classes, still over the
+       plan (listed as open)
    * - R7
      - Synchronous reset missed flops behind closed clock gates (lambda rows,
        an idle engine's table state).
@@ -99,7 +101,7 @@ First review
      - medium
      - One pass over the ``2C`` class words serves every waiting engine
        (specification, Context switch).
-     - bench run ``test=workload``: ``sustained_gcps`` against its goal
+     - bench run ``test=workload``: ``sustained_gcps`` 3.1645 against 3.0
    * - R11
      - A 60 ps early macro clock built at SS shrank to about 33 ps at FF.
      - medium
@@ -154,14 +156,17 @@ Second review
      - high
      - Two plain flops follow the asynchronous stages in both domains, and all
        synchronous resets and gate overrides come from the last one.
-     - reset crossing entries at sign-off (crossings); not run yet
+     - bench runs ``test=reset_core`` and ``test=reset_cfg``; the reset
+       crossing entries passed on a trial netlist of the top, and the whole
+       crossing check has not run on the final netlist yet
    * - S5
      - The top's IR analysis carried no current for the four engines, whose
        cells and ring macros draw through the top's M7 straps.
      - medium
      - The top's IR run loads each engine's supply pins with the engine's
        full-load power, ring macros included.
-     - not run yet: the first top-level IR run
+     - not run yet: the rule stands in the floorplan document (Power grid), and
+       the first top-level IR run will apply it
    * - S6
      - A wrapped 8-bit load count made a 512-CTU-old table look current.
      - medium

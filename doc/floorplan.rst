@@ -139,6 +139,13 @@ block and does not wait for the chip's M8. Vias between M6 and M7 use a cut
 pitch of 0.078 um, since the kit's generated pitch breaks the V6 spacing of the
 sign-off deck. M8 and M9 are left to the chip.
 
+The 3% static drop of the requirements is shared between the levels, 1.5% for
+the engine from its M6 pins down and 1.5% for the top from its M7 straps to the
+engines' pins. The engines' current flows through the top's M7 straps, so the
+top's IR analysis loads each engine's supply pins with that engine's full-load
+power, ring macros included (1.2 mW for each), and its total current must match
+the whole block's. This analysis has not run yet.
+
 Scan
 ----
 
