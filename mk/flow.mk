@@ -144,7 +144,7 @@ check-floorplan: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## check the flo
 	$(CHECK_FLOORPLAN)
 
 check-floorplan-broken: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the floorplan check must fail on a broken copy
-	$(CHECK_FLOORPLAN) --break $(BUILD)/flowB/floorplan-broken; \
+	$(CHECK_FLOORPLAN) --break $(BUILD)/floorplan-broken; \
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-floorplan-broken: the broken copy failed, as it must"; \
 	else echo "check-floorplan-broken: expected a failure, got exit $$status"; exit 1; fi
