@@ -79,7 +79,8 @@ register is loaded at the ``clk_core`` edge that raises ``coef_ready`` again.
 ``lvl_valid`` has no ready, so the entropy coder must take every level.
 ``lvl_first`` and ``lvl_last`` mark the block's first and last level (both on a
 one-coefficient block). ``lvl_data`` holds the lane's last level while
-``lvl_valid`` is low.
+``lvl_valid`` is low. After a core reset, ``lvl_data`` is undefined until the
+lane's first level.
 
 Context-state load
 ~~~~~~~~~~~~~~~~~~

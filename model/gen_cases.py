@@ -570,8 +570,54 @@ def ties(classes):
     return case, about, {}
 
 
+# close last columns at high QP
+
+def high_ties(classes):
+    """Two-coefficient blocks at QP 48 to 63 whose best last state beats the
+    runner-up by 0 or 1. The ties case keeps its coefficients below half a step
+    there, and with the default QSCALE one unit of u moves a distortion by up to
+    hundreds, so bisection finds no close compare. Random blocks are drawn
+    instead, and the close ones come mostly from the saturated costs of QP 60 to
+    63. State 3 is reached only by the odd Q1 level in the last column, so its
+    wins by 1 expose an error of one unit in that distortion."""
+    rng = random.Random(6060)
+    lam = realistic_lambda()
+    qscale = list(dq.DEFAULT_QSCALE)
+    case = Case("high_ties", classes, lam, qscale, [realistic_contexts(random.Random(71), 0.0)])
+    wanted = {state: 4 for state in range(4)}
+    wanted["tie"] = 4
+    found = Counter()
+    for _ in range(200000):
+        if all(found[key] >= count for key, count in wanted.items()):
+            break
+        block = {"size": rng.randint(1, 10), "comp": rng.randint(0, 3), "qp": rng.randint(48, 63),
+                 "ctx": 0}
+        step = step_size(block["qp"], qscale)
+        coefs = [rng.choice((-1, 1)) * rng.randint(0, min(32767, int(4 * step))) for _ in range(2)]
+        trellis = ([0, 0, 0, 0], [True, False, False, False],
+                   [dq.INITIAL_TEMPLATE] * 4, [dq.INITIAL_TEMPLATE] * 4)
+        for n, coef in enumerate(coefs):
+            trellis = next_column(column_offers(case, block, 1 - n, coef, trellis), trellis)
+        costs, live = trellis[0], trellis[1]
+        best = dq.best_state(costs, live)
+        margin = min(dq.cost_difference(costs[state], costs[best])
+                     for state in range(4) if live[state] and state != best)
+        key = "tie" if margin == 0 else best if margin == 1 else None
+        if key in wanted and found[key] < wanted[key]:
+            found[key] += 1
+            case.add(coefs, block["size"], block["comp"], block["qp"], 0, 0)
+    missing = [key for key, count in wanted.items() if found[key] < count]
+    require(not missing, f"too few close last columns: {missing}")
+    about = (
+        "Blocks of two coefficients at QP 48 to 63 in which the best state of the last column "
+        "ties with the runner-up (four blocks) or beats it by 1 (four for each state). Default "
+        "QSCALE, realistic LAMBDA and contexts. The blocks name lane 0 and are meant for every "
+        "lane. model/gen_cases.py generated the files.")
+    return case, about, {}
+
+
 CASES = {"workload": workload, "corners": corners, "groups": groups, "short": short,
-         "switch": switch, "protocol": protocol, "ties": ties}
+         "switch": switch, "protocol": protocol, "ties": ties, "high_ties": high_ties}
 
 
 def main(argv=None):

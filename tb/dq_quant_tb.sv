@@ -211,6 +211,9 @@ module dq_quant_tb;
   int first_start_edge[LANES];
   bit last_start_waited[LANES];
   int probe_edge[LANES];
+  // a core reset loads lvl_data, so the hold is checked from the lane's first level after it
+  bit level_held[LANES];
+  logic [15:0] held_level[LANES];
 
   // context buffers and loader
   bit buffer_loading[2];
@@ -496,6 +499,7 @@ module dq_quant_tb;
       proto_model[l] = 1'b0;
       current_active[l] = 1'b0;
       gap_left[l] = 0;
+      level_held[l] = 1'b0;
     end
     for (int b = 0; b < 2; b++) begin
       buffer_loading[b] = 1'b0;
@@ -686,6 +690,8 @@ module dq_quant_tb;
                        l, block_name(entry.block), entry.index, got, lvl_first[l], lvl_last[l],
                        entry.level, entry.first, entry.last));
       void'(pending_levels[l].pop_front());
+      level_held[l] = 1'b1;
+      held_level[l] = got;
       if (latency < min_latency) min_latency = latency;
       if (latency > max_latency) max_latency = latency;
       levels_seen++;
@@ -696,6 +702,8 @@ module dq_quant_tb;
       entry = pending_levels[l][0];
       fail($sformatf("lane %0d: %s coefficient %0d: no level %0d cycles after its load",
                      l, block_name(entry.block), entry.index, cycle - entry.load_edge));
+    end else if (level_held[l] && got !== held_level[l]) begin
+      fail($sformatf("lane %0d: lvl_data changed from %04h to %04h with lvl_valid low", l, held_level[l], got));
     end
   endtask
 
@@ -1949,11 +1957,17 @@ module dq_quant_tb;
 
   task automatic test_ties();
     int c;
+    int high;
     load_case("ties", c);
+    load_case("high_ties", high);
     start_run();
     apply_config(c);
     lists_on_all_lanes(c);
     play(c, 0);
+
+    apply_config(high);
+    lists_on_all_lanes(high);
+    play(high, 0);
   endtask
 
   task automatic test_groups();
