@@ -267,7 +267,7 @@ module dq_quant_tb;
   int lane_first_transfer[LANES];
   int lane_last_transfer[LANES];
 
-  // helpers
+  // common tasks
 
   task automatic fail(input string message);
     if (!finished) begin
@@ -1921,6 +1921,17 @@ module dq_quant_tb;
       end
     end
     wait_drained();
+
+    // Engine 1 keeps its table of buffer 0 while buffer 0 is loaded again in
+    // whole with other contents. Its next block there must wait for a pass, or
+    // it would run on bin costs of the contents before the load.
+    if (blocks[during].set == 0) fail("the switch case needs the reload to bring other contents");
+    enqueue_load(ctx_key(sw, 0), 0, -1);
+    wait_loaded(0, ctx_key(sw, 0));
+    repeat (16) core_tick();
+    push_item(1, case_item(x));
+    wait_drained();
+    if (!last_start_waited[1]) fail("lane 1: a block on a buffer reloaded while its engine was idle did not wait for a pass");
 
     // one-coefficient blocks on all four lanes across CTU switches (short case)
     apply_config(sh);
