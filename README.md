@@ -37,7 +37,7 @@ run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLA
 | one engine busy | at most 40% of full load | not measured yet | |
 | static IR drop | 1.5% per level, 3% in all | not run yet | |
 | mutants, engine | 26 of 30 and 14 of 20 | passes | `make bench-engine` |
-| mutants, top | 26 of 30 and 14 of 20 | 22 of 30 and 18 of 20 | `make bench-top` |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top` |
 
 ## Closed and open
 
@@ -51,8 +51,8 @@ Open, each listed with its figure in `signoff/pending`:
 
 - The engine is 32,094 logic cells against 30,000 allowed (1.5 times the
   planned 20,000). Run R01 gives the count by unit.
-- Eight mutants of the top's first draw survive, against a bar of four. Most
-  change no output (reasons in `signoff/pending`).
+- Seven mutants of the top's first draw survive, against a bar of four. Each
+  changes no output (reasons in `signoff/pending`), so no test can catch them.
 - Every layout check: clock trees, routing, GDS, DRC, LVS, power and IR drop
   have not run.
 
