@@ -154,3 +154,19 @@ pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## PNG of each placed l
 	openroad -no_splash -python -exit flow/picture_dump.py $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.json
 	klayout -zz -r flow/picture_draw.py -rd engine_json=$(ENGINE_DIR)/placed.json -rd top_json=$(TOP_DIR)/placed.json \
 		-rd engine_png=$(ENGINE_DIR)/placed.png -rd top_png=$(TOP_DIR)/placed.png -rd small_png=doc/floorplan.png
+
+# ---------------------------------------------------------------- clock gating
+
+CHECK_GATING = openroad -no_splash -python -exit flow/check_gating.py \
+	--engine $(ENGINE_DIR)/placed.odb --top $(TOP_DIR)/placed.odb
+
+.PHONY: check-gating check-gating-bypassed
+
+check-gating: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## share of flops behind a clock gate, at least 90%
+	$(CHECK_GATING)
+
+check-gating-bypassed: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the gating check must fail with every gate bypassed
+	$(CHECK_GATING) --bypass; \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-gating-bypassed: the check failed, as it must"; \
+	else echo "check-gating-bypassed: the check returned $$status"; exit 1; fi

@@ -32,7 +32,7 @@ run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLA
 | shared part size | 16,000 cells planned | 12,233 cells | `make synth-top` |
 | utilization | 53% of the whole block | 54.2% | `make check-floorplan` |
 | SLVT share | at most 35% of cells | 30.3% (engine), 29.2% (top), placed | `make check-floorplan` |
-| gated flops | at least 90% | not measured by a project check yet | |
+| gated flops | at least 90% | 99.5% (20,330 of 20,427, four engines and the top) | `make check-gating` |
 | idle power | at most 15% of full load | not measured yet | |
 | one engine busy | at most 40% of full load | not measured yet | |
 | static IR drop | 1.5% per level, 3% in all | not run yet | |
