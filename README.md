@@ -20,7 +20,8 @@ recorded in `runs/`.
 The design is **not signed off**. The RTL, the reference model, the testbench,
 the constraints and the flow through placement of both levels are in place.
 Clock trees, routing, GDS, the whole `signoff run`, power and IR drop have not
-run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLASSES = 24`).
+run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLASSES = 24`)
+unless a row names another commit.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -37,7 +38,7 @@ run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLA
 | one engine busy | at most 40% of full load | not measured yet | |
 | static IR drop | 1.5% per level, 3% in all | not run yet | |
 | mutants, engine | 26 of 30 and 14 of 20 | passes | `make bench-engine` |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top` |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top`, commit `3d64866` |
 
 ## Closed and open
 
