@@ -174,7 +174,8 @@ Second review
        accepted word of any load into its buffer (specification, Context
        switch).
      - bench run ``test=context``: a reload of the table's own buffer while
-       the engine is idle, then a block naming it waits for a pass
+       the engine is idle, then a block naming it waits for a pass (the run
+       fails on a copy of the RTL whose load start does not clear the bit)
 
 Later changes
 -------------
