@@ -185,8 +185,9 @@ Engine boundary
 
 Every signal between the shared part and an engine is driven by a flop on its
 sending side and captured by a flop on the receiving side. Timing is given at
-the engine's pins. The engine's ``rst_core_n`` is the output of the top's core
-reset synchronizer and is synchronous to ``clk_core``.
+the engine's pins. The engine's ``rst_core_n`` comes from the first plain flop
+of the top's core reset synchronizer, is synchronous to ``clk_core``, and is
+registered once inside the engine before any use.
 
 ==================  ===  =====  =============================================================================
 engine port         dir  width  meaning

@@ -359,7 +359,13 @@ qualify, and the two reset synchronizers.
 Each reset synchronizer has two flops that assert asynchronously, followed by
 two plain flops on the same clock. Every synchronous reset and every
 clock-gate override is taken from the last plain flop, so both edges of the
-reset reach synchronous logic aligned to the clock. No other flop has an
+reset reach synchronous logic aligned to the clock. Each engine holds its own
+copy of the core synchronizer's last flop, fed from the first plain flop, so
+the reset's fan-out inside an engine starts in the engine's stripe and every
+flop of the block still sees the reset on the same edge. A copy in the top
+would have to reach the engines' root gates, whose clock is about 350 ps ahead
+of their registers, through the engine's input budget, and the first clock
+tree missed that by 150 ps. No other flop has an
 asynchronous reset. While reset is asserted, every clock-gate enable is forced
 open, so reset reaches every flop, and it lasts at least two cycles.
 

@@ -54,6 +54,15 @@ module dq_engine
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // local copy of the core reset's last stage
+  // The top hands over its first plain stage, so the reset's fan-out to every
+  // register and gate override starts from a flop in this stripe.
+  logic reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_n <= rst_core_n;
+  end
+
   // root clock gate
   // The gate stays open while any stage holds a coefficient or the traceback is busy.
   // The lane input, the rate table and the configuration copies sit on their own gates
@@ -68,7 +77,7 @@ module dq_engine
 
   dq_clock_gate u_root_gate (
     .clk         (clk_core),
-    .enable      (port_valid | front_busy | rate_valid | branch_valid | col_valid | traceback_busy | !rst_core_n),
+    .enable      (port_valid | front_busy | rate_valid | branch_valid | col_valid | traceback_busy | !reset_n),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
@@ -86,7 +95,7 @@ module dq_engine
 
   dq_lane_input u_lane_input (
     .clk             (clk_core),
-    .rst_n           (rst_core_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
@@ -141,7 +150,7 @@ module dq_engine
 
   dq_candidate u_candidate (
     .clk                 (root_clk),
-    .rst_n               (rst_core_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .port_valid          (port_valid),
     .port_first          (port_first),
@@ -180,7 +189,7 @@ module dq_engine
 
   dq_rate_table u_rate_table (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (reset_n),
     .scan_en       (scan_en),
     .tbl_we        (tbl_we),
     .tbl_row       (tbl_row),
@@ -205,7 +214,7 @@ module dq_engine
 
   dq_rate u_rate (
     .clk                 (root_clk),
-    .rst_n               (rst_core_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .lambda_load         (lambda_load),
     .lambda_advance      (lambda_advance),
@@ -246,7 +255,7 @@ module dq_engine
 
   dq_acs u_acs (
     .clk                (root_clk),
-    .rst_n              (rst_core_n),
+    .rst_n              (reset_n),
     .scan_en            (scan_en),
     .branch_valid       (branch_valid),
     .branch_first       (branch_first),
@@ -266,7 +275,7 @@ module dq_engine
   // traceback and east port register
   dq_traceback u_traceback (
     .clk        (root_clk),
-    .rst_n      (rst_core_n),
+    .rst_n      (reset_n),
     .scan_en    (scan_en),
     .col_valid  (col_valid),
     .col_first  (col_first),

@@ -46,19 +46,25 @@ module dq_quant
 );
 
   // reset synchronizers
+  // Each engine takes the core reset one flop early and registers it itself, so
+  // its copy of the last stage sits in its own stripe and every register in the
+  // block still sees the reset on the same edge.
   logic core_reset_n;
+  logic core_reset_early_n;
   logic cfg_reset_n;
 
   dq_reset_sync u_core_reset (
-    .clk         (clk_core),
-    .reset_in_n  (rst_core_n),
-    .reset_out_n (core_reset_n)
+    .clk           (clk_core),
+    .reset_in_n    (rst_core_n),
+    .reset_early_n (core_reset_early_n),
+    .reset_out_n   (core_reset_n)
   );
 
   dq_reset_sync u_cfg_reset (
-    .clk         (clk_cfg),
-    .reset_in_n  (rst_cfg_n),
-    .reset_out_n (cfg_reset_n)
+    .clk           (clk_cfg),
+    .reset_in_n    (rst_cfg_n),
+    .reset_early_n (),
+    .reset_out_n   (cfg_reset_n)
   );
 
   // engine boundary
@@ -129,7 +135,7 @@ module dq_quant
   // engines, lane k on engine k with scan chains 4k to 4k + 3
   dq_engine u_engine0 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (core_reset_early_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
@@ -167,7 +173,7 @@ module dq_quant
 
   dq_engine u_engine1 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (core_reset_early_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
@@ -205,7 +211,7 @@ module dq_quant
 
   dq_engine u_engine2 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (core_reset_early_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
@@ -243,7 +249,7 @@ module dq_quant
 
   dq_engine u_engine3 (
     .clk_core        (clk_core),
-    .rst_core_n      (core_reset_n),
+    .rst_core_n      (core_reset_early_n),
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),

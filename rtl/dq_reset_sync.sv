@@ -2,6 +2,7 @@
 module dq_reset_sync (
   input  logic clk,
   input  logic reset_in_n,
+  output logic reset_early_n,
   output logic reset_out_n
 );
 
@@ -23,6 +24,7 @@ module dq_reset_sync (
     release_stage <= {release_stage[0], assert_stage[1]};
   end
 
-  assign reset_out_n = release_stage[1];
+  assign reset_early_n = release_stage[0];
+  assign reset_out_n   = release_stage[1];
 
 endmodule
