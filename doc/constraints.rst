@@ -83,8 +83,8 @@ three stripes from the shared logic, so we leave the top 600 ps for its
 clock-to-Q and a repeated route of up to about 200 um. The engine then keeps
 1176 - 600 - 35 = 541 ps from the pin to its capture flop, which covers the
 fan-out of ``tbl_data`` over the rate-table rows. ``rst_core_n`` of the engine
-is the output of the top's core reset synchronizer, a flop on ``clk_core``, so
-it is timed like the other boundary inputs.
+comes from a flop of the top's core reset synchronizer and goes to one flop in
+the engine, so it is timed like the other boundary inputs.
 
 These splits are estimates. The first placed engine met them at the slow
 corner before the clock tree, with 21 ps to spare on the west lane inputs and
@@ -152,3 +152,15 @@ every scan enable at 1 and is not searched for crossings.
 
 Shift mode is timed with ``scan_en`` held at 1, so the capture cycle and the
 transitions of ``scan_en`` itself are not timed by any mode.
+
+The flow
+--------
+
+The flow reads the functional SDC of each level. From the clock tree on it
+reads the SDC again with ``::clock_tree_built`` set, then lifts the case
+analysis on ``scan_en`` and cuts the paths that start at it. Hold repair then
+sees the shift paths (a scan flop's ``SI`` from the previous flop of its chain)
+at the functional period, where they are no shorter than in shift mode. The
+false path from ``scan_en`` stands in the flow only. Sign-off holds ``scan_en``
+constant in both modes, so it never times those paths, and the flow's repair
+of them is of no account to it.

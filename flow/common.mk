@@ -28,6 +28,8 @@ export SYNTH_ARGS = -noabc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DQ_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(DQ_FAST_LIBS)
+# for the engine's typical view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # scan flops go in as the netlist is linked, ahead of the constraints
 export POST_SYNTH_TCL = $(FLOW_ROOT)/scan_swap.tcl
@@ -49,3 +51,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/check_place.tcl
 export PLACE_DENSITY_LB_ADDON = 0.2
 
 export GDS_ALLOW_EMPTY = fake.*
+
+# clock tree
+# The tree is built with the platform's clock wire estimate moved to M5, and the
+# timing repair of this stage runs in POST_CTS_TCL, after the SDC is read again
+# on the built tree (port budgets follow the registers' mean arrival).
+export PRE_CTS_TCL = $(FLOW_ROOT)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L

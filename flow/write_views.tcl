@@ -1,12 +1,17 @@
-# Views of the placed engine for the top: the abstract LEF, or the Liberty model
-# of the one corner loaded in this session. With two corners loaded, the fast
-# model would get the slow clock-to-output.
+# Views of the engine for the top: the abstract LEF, or the Liberty model of the
+# one corner loaded in this session
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(DQ_VIEW_DB)
+
+# The inputs get no driving cell here, since write_timing_model would add its
+# delay to every arc that the top sees.
+set ::env(DQ_TIMING_VIEWS) 1
+set final [expr { $::env(DQ_VIEW_SOURCE) == "final" }]
+set ::clock_tree_built $final
 read_sdc $::env(DQ_VIEW_SDC)
 source $::env(SET_RC_TCL)
 
@@ -37,25 +42,33 @@ if { $::env(DQ_VIEW) == "lef" } {
   if { [llength $::env(CORNERS)] != 1 } {
     utl::error FLW 940 "a timing view needs exactly one corner, not $::env(CORNERS)"
   }
-  estimate_parasitics -placement
+  if { $final } {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -placement
+  }
+
   # the model carries no source latency of its own
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
     -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
 
-  # The model propagates the clock through the unbuilt tree even when the clock
-  # is ideal, and gave insertions of 0.36 to 1.4 ns on the placed engine. Both
-  # levels are timed with ideal clocks until the tree is built, so the clock
-  # tree paths are zeroed.
   set channel [open $::env(DQ_VIEW_OUTPUT)]
   set text [read $channel]
   close $channel
   set tree_path {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\);)}
-  set count [regsub -all $tree_path $text {\10\20\3} text]
-  if { $count != 2 } {
-    utl::error FLW 942 "expected two clock tree paths in $::env(DQ_VIEW_OUTPUT), found $count"
+  if { [regexp -all $tree_path $text] != 2 } {
+    utl::error FLW 942 "expected two clock tree paths in $::env(DQ_VIEW_OUTPUT)"
   }
-  set channel [open $::env(DQ_VIEW_OUTPUT) w]
-  puts -nonewline $channel $text
-  close $channel
+
+  # On the placed engine the model propagates the clock through the unbuilt
+  # tree even when the clock is ideal (0.36 to 1.4 ns). The top is timed with
+  # ideal clocks until its own tree is built, so those paths are zeroed.
+  if { !$final } {
+    regsub -all $tree_path $text {\10\20\3} text
+    set channel [open $::env(DQ_VIEW_OUTPUT) w]
+    puts -nonewline $channel $text
+    close $channel
+  }
 }

@@ -17,7 +17,7 @@ ENGINE_DIR := $(BUILD)/dq_engine
 TOP_DIR := $(BUILD)/dq_quant
 ENGINE_RESULTS := $(ENGINE_DIR)/results/asap7/dq_engine/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dq_quant/base
-VIEWS := $(ENGINE_DIR)/views
+VIEWS = $(ENGINE_DIR)/$(if $(filter placed,$(VIEW_SOURCE)),views-placed,views)
 
 CELL_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
@@ -32,6 +32,7 @@ orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) --no-print-director
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(filter dq_quant,$(1)),DQ_ENGINE_VIEWS=$(ROOT)/$(VIEWS)) \
 	$(FLOW_ARGS)
 
 # $(call stamp,LEVEL,SDC,STAGE,FILES,SKIP) rewrites a stage's manifest when its inputs change.
@@ -82,19 +83,27 @@ $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/stamps/place
 		do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ENGINE_RESULTS)/3_place.odb $@
 
-views-engine: $(VIEWS)/dq_engine.lef ## abstract LEF and slow and fast Liberty of the placed engine
+# The top is built on views of the final engine. CI, which does not route the
+# engine, places the top on views of the placed engine (VIEW_SOURCE=placed).
+VIEW_SOURCE ?= final
+VIEW_DB := $(ENGINE_DIR)/$(VIEW_SOURCE).odb
+VIEW_CORNERS := lef slow typical fast
 
-$(VIEWS)/stamp: $(ENGINE_DIR)/placed.odb FORCE
+views-engine: $(VIEWS)/dq_engine.lef ## abstract LEF and Liberty per corner of the engine (VIEW_SOURCE=final or placed)
+
+$(VIEWS)/stamp: $(VIEW_DB) FORCE
 	mkdir -p $(VIEWS)
-	sha256sum $(ENGINE_DIR)/stamps/place flow/write_views.tcl $(wildcard $(dir $(ENGINE_SDC))dq_engine_*) > $@.new
+	sha256sum $(VIEW_DB) flow/write_views.tcl $(wildcard $(dir $(ENGINE_SDC))dq_engine_*) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Each Liberty view is written in a session of its own: with several corners
+# loaded, the fast view got the slow corner's clock-to-output.
 $(VIEWS)/dq_engine.lef: $(VIEWS)/stamp
-	for view in lef slow fast; do \
+	for view in $(VIEW_CORNERS); do \
 		case $$view in lef) output=$(VIEWS)/dq_engine.lef ;; *) output=$(VIEWS)/dq_engine_$$view.lib ;; esac; \
 		$(call orfs,dq_engine,$(ENGINE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$view CORNERS=$$([ $$view = lef ] && echo slow || echo $$view) \
-			DQ_VIEW=$$view DQ_VIEW_DB=$(ROOT)/$(ENGINE_DIR)/placed.odb \
+			DQ_VIEW=$$view DQ_VIEW_DB=$(ROOT)/$(VIEW_DB) DQ_VIEW_SOURCE=$(VIEW_SOURCE) \
 			DQ_VIEW_SDC=$(abspath $(ENGINE_SDC)) DQ_VIEW_OUTPUT=$(ROOT)/$$output || exit 1; \
 	done
 
@@ -170,3 +179,62 @@ check-gating-bypassed: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the gat
 	status=$$?; \
 	if [ $$status -eq 1 ]; then echo "check-gating-bypassed: the check failed, as it must"; \
 	else echo "check-gating-bypassed: the check returned $$status"; exit 1; fi
+
+# ---------------------------------------------------------------- clock tree, routing, GDS
+
+# Repair margins from the clock tree on. Hold keeps 8 ps for the 4 to 6 ps that flat
+# timing loses against a level timed alone.
+LATE_ARGS := HOLD_SLACK_MARGIN=8 SETUP_SLACK_MARGIN=5
+
+stamp_late = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) -- $(call orfs,$(1),$(2)) $(LATE_ARGS)
+orfs_late = $(call orfs,$(1),$(2)) $(LATE_ARGS)
+
+# $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS) writes the rules from placement to GDS,
+# with the GDS of the level's hardened blocks.
+define later_stages
+.PHONY: cts-$(5) grt-$(5) route-$(5) final-$(5)
+cts-$(5): $(2)/cts.odb ## clock tree of $(1), with repair on the built tree
+grt-$(5): $(2)/grt.odb ## global route of $(1), with repair on its parasitics
+route-$(5): $(2)/routed.odb ## detailed route of $(1)
+final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
+
+$(2)/stamps/cts: $(2)/placed.odb FORCE
+	@$$(call stamp_late,$(1),$(4),cts,$(2)/stamps/place flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl)
+
+$(2)/cts.odb: $(2)/stamps/cts
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) do-4_1_cts do-4_cts
+	cp $(3)/4_cts.odb $$@
+
+$(2)/stamps/grt: $(2)/cts.odb FORCE
+	@$$(call stamp_late,$(1),$(4),grt,$(2)/stamps/cts)
+
+$(2)/grt.odb: $(2)/stamps/grt
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) do-5_1_grt
+	cp $(3)/5_1_grt.odb $$@
+
+$(2)/stamps/route: $(2)/grt.odb FORCE
+	@$$(call stamp_late,$(1),$(4),route,$(2)/stamps/grt)
+
+$(2)/routed.odb: $(2)/stamps/route
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(3)/5_route.odb $$@
+
+$(2)/stamps/final: $(2)/routed.odb $(6) FORCE
+	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/route) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
+
+$(2)/final.gds: $(2)/stamps/final
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6)) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(3)/6_final.odb $(2)/final.odb
+	cp $(3)/6_final.v $(2)/final.v
+	cp $(3)/6_final.gds $$@
+
+$(2)/final.odb $(2)/final.v: $(2)/final.gds ;
+endef
+
+$(eval $(call later_stages,dq_engine,$(ENGINE_DIR),$(ENGINE_RESULTS),$(ENGINE_SDC),engine))
+$(eval $(call later_stages,dq_quant,$(TOP_DIR),$(TOP_RESULTS),$(TOP_SDC),top,$(ENGINE_DIR)/final.gds))

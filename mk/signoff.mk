@@ -22,16 +22,17 @@ early: early-engine early-top ## constraints and taps of both levels before rout
 early-engine: ## constraints and taps of the placed dq_engine
 	$(SIGNOFF) run signoff/dq_engine.toml --early $(BUILD)/dq_engine/placed.odb -j $(SIGNOFF_JOBS)
 
-early-top: ## constraints of the synthesized dq_quant
-	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS)
+early-top: $(VIEWS)/dq_engine.lef ## constraints of the synthesized dq_quant
+	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS) \
+		-D engine_views=$(VIEWS)
 
 .PHONY: signoff signoff-engine signoff-top signoff-validate
 signoff: signoff-engine signoff-top ## whole sign-off runs, engine first
 
-signoff-engine: ## whole sign-off run of dq_engine
+signoff-engine: $(ENGINE_DIR)/final.gds ## whole sign-off run of dq_engine, built to GDS first
 	$(SIGNOFF) run signoff/dq_engine.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: ## whole sign-off run of dq_quant
+signoff-top: $(TOP_DIR)/final.gds ## whole sign-off run of dq_quant, built to GDS first
 	$(SIGNOFF) run signoff/dq_quant.toml -j $(SIGNOFF_JOBS)
 
 signoff-validate: ## read both sign-off configurations

@@ -1,6 +1,10 @@
 include = "signoff/dq_quant.limits.toml"
 design = "design.json"
 
+# CI, which does not route the engine, passes views-placed
+[vars]
+engine_views = "build/dq_engine/views"
+
 [files]
 synth = "build/dq_quant/synth.v"
 odb = "build/dq_quant/final.odb"
@@ -48,9 +52,9 @@ model = ["models/fakeregfile_64x64.v"]
 # hardened engine, from its own build
 [[macro]]
 name = "dq_engine"
-lef = "build/dq_engine/views/dq_engine.lef"
+lef = "$engine_views/dq_engine.lef"
 gds = "build/dq_engine/final.gds"
-lib = { slow = "build/dq_engine/views/dq_engine_slow.lib", typical = "build/dq_engine/views/dq_engine_typical.lib", fast = "build/dq_engine/views/dq_engine_fast.lib" }
+lib = { slow = "$engine_views/dq_engine_slow.lib", typical = "$engine_views/dq_engine_typical.lib", fast = "$engine_views/dq_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
