@@ -57,9 +57,13 @@ def is_macro(inst):
     return inst.getMaster().getType() == "BLOCK"
 
 
+def is_fill(inst):
+    return inst.getMaster().getName().startswith(("FILLER", "DECAP"))
+
+
 def area(inst):
     master = inst.getMaster()
-    return master.getWidth() * master.getHeight()
+    return 0 if is_fill(inst) else master.getWidth() * master.getHeight()
 
 
 def overlaps(a, b):
@@ -400,7 +404,7 @@ def check_top_pins(report, block, lanes, channel):
                 "clocks, resets and scan south", problems)
 
 
-def check_utilization(report, engine_block, top_block, target):
+def check_utilization(report, engine_block, top_block, target, final):
     engine_area = sum(area(i) for i in engine_block.getInsts())
     top_area = 0
     for inst in top_block.getInsts():
@@ -411,6 +415,11 @@ def check_utilization(report, engine_block, top_block, target):
     core = box_of(top_block.getCoreArea())
     utilization = top_area / ((core[2] - core[0]) * (core[3] - core[1]))
     problems = []
+    if final:
+        # repair and hold buffers come after the floorplan, so the final figure is reported only
+        report.rule("dq_quant", "cells of both levels and macros over the core, final", problems,
+                    f"{utilization:.1%}")
+        return
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         problems.append(f"{utilization:.1%} is more than {UTILIZATION_TOLERANCE:.0%} from {target:.0%}")
     report.rule("dq_quant", f"cells of both levels and macros over the core near {target:.0%}", problems,
@@ -418,7 +427,8 @@ def check_utilization(report, engine_block, top_block, target):
 
 
 def check_slvt(report, level, block):
-    flavors = [re.search(r"_ASAP7_75t_(L|R|SL)$", i.getMaster().getName()) for i in block.getInsts()]
+    flavors = [re.search(r"_ASAP7_75t_(L|R|SL)$", i.getMaster().getName())
+               for i in block.getInsts() if not is_fill(i)]
     flavors = [match.group(1) for match in flavors if match]
     share = flavors.count("SL") / max(1, len(flavors))
     problems = [f"{share:.1%} of the cells are SLVT"] if share > SLVT_LIMIT else []
@@ -455,13 +465,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--engine", type=pathlib.Path, required=True)
     parser.add_argument("--top", type=pathlib.Path, required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="final databases: fill cells left out, utilization reported only")
     parser.add_argument("--break", dest="broken", type=pathlib.Path,
                         help="check copies with a fault in each level, made in this folder")
     args = parser.parse_args()
 
     for path in (args.engine, args.top):
         if not path.exists():
-            print(f"FAIL  no placed database at {path}")
+            print(f"FAIL  no database at {path}")
             sys.exit(1)
     if args.broken:
         args.engine, args.top = break_copies(args.engine, args.top, args.broken)
@@ -481,7 +493,7 @@ def main():
         if block.getDbUnitsPerMicron() != dbu:
             sys.exit(f"unexpected database unit in {block.getName()}")
 
-    check_utilization(report, engine, top, float(plan["DQ_TARGET_UTILIZATION"]))
+    check_utilization(report, engine, top, float(plan["DQ_TARGET_UTILIZATION"]), args.final)
     check_halos(report, "dq_engine", engine, halo)
     check_halos(report, "dq_quant", top, halo)
     check_engine_pins(report, engine)

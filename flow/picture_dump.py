@@ -41,7 +41,7 @@ def main():
         if master.getType() == "BLOCK":
             picture["macros"].append({"name": inst.getName(), "master": master.getName(),
                                       "orient": inst.getOrient(), "box": box})
-        elif inst.isPlaced():
+        elif inst.isPlaced() and not master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             picture["cells"].setdefault(unit_of(inst.getName()), []).append(box)
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):

@@ -43,7 +43,7 @@ sdc_files = $(if $(filter-out synth,$(3)),$(wildcard $(dir $(2))$(1)_*))
 need_sdc = @test -f $(1) || { echo "flow: no SDC at $(1)"; exit 1; }
 
 .PHONY: synth-engine synth-top place-engine place-top views-engine \
-	check-floorplan check-floorplan-broken pictures floorplan-numbers FORCE
+	check-floorplan check-floorplan-broken check-final pictures floorplan-numbers FORCE
 
 FORCE:
 
@@ -158,11 +158,21 @@ check-floorplan-broken: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the fl
 	if [ $$status -eq 1 ]; then echo "check-floorplan-broken: the broken copy failed, as it must"; \
 	else echo "check-floorplan-broken: expected a failure, got exit $$status"; exit 1; fi
 
+check-final: $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb ## floorplan rules, SLVT share, utilization and gated flops on both final databases
+	openroad -no_splash -python -exit flow/check_floorplan.py --final --engine $(ENGINE_DIR)/final.odb --top $(TOP_DIR)/final.odb
+	openroad -no_splash -python -exit flow/check_gating.py --engine $(ENGINE_DIR)/final.odb --top $(TOP_DIR)/final.odb
+
 pictures: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## PNG of each placed level, and a small one for the README
 	openroad -no_splash -python -exit flow/picture_dump.py $(ENGINE_DIR)/placed.odb $(ENGINE_DIR)/placed.json
 	openroad -no_splash -python -exit flow/picture_dump.py $(TOP_DIR)/placed.odb $(TOP_DIR)/placed.json
 	klayout -zz -r flow/picture_draw.py -rd engine_json=$(ENGINE_DIR)/placed.json -rd top_json=$(TOP_DIR)/placed.json \
 		-rd engine_png=$(ENGINE_DIR)/placed.png -rd top_png=$(TOP_DIR)/placed.png -rd small_png=doc/floorplan.png
+
+pictures-final: $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb ## PNG of each final level, fill left out
+	openroad -no_splash -python -exit flow/picture_dump.py $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.json
+	openroad -no_splash -python -exit flow/picture_dump.py $(TOP_DIR)/final.odb $(TOP_DIR)/final.json
+	klayout -zz -r flow/picture_draw.py -rd engine_json=$(ENGINE_DIR)/final.json -rd top_json=$(TOP_DIR)/final.json \
+		-rd engine_png=$(ENGINE_DIR)/final.png -rd top_png=$(TOP_DIR)/final.png -rd small_png=$(TOP_DIR)/final_small.png
 
 # ---------------------------------------------------------------- clock gating
 
