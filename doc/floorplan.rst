@@ -146,6 +146,28 @@ top's IR analysis loads each engine's supply pins with that engine's full-load
 power, ring macros included (1.2 mW for each), and its total current must match
 the whole block's. This analysis has not run yet.
 
+Clock trees
+-----------
+
+Each level's tree is built by the stock tree builder from BUFx4, BUFx8 and
+BUFx12 in LVT, with clock wires estimated on M5 (19 ohm/um) in place of the
+platform's 51 ohm/um. The engine's registers sit behind two levels of gates,
+so its tree is about 300 ps deep at FF and 550 ps at SS. The tree builder
+balances the branches that pass one gate with chains of delay buffers, and the
+rest of the spread between gated groups is left to hold repair. The engine's
+core reset is registered inside the engine (specification, Clocks and resets)
+because its root gate is clocked about 350 ps ahead of the registers.
+
+Each SRAM macro is clocked early against the registers that drive it, to meet
+its 50 ps input hold with few buffers. After the tree is built, the flow moves
+the macro's clock gate (the ring macros) or its clock pins (the context
+buffers) to the tree net whose arrival makes the macro lead those registers by
+50 ps at FF, choosing only among nets behind the same gate and charging each
+candidate for its distance. The write paths into the macros pay for the lead
+at SS, and the lead that the final layout gives is checked at both corners by
+sign-off's timing. The top's tree is balanced by the tree builder against the
+engines' clock latency, which their timing views carry.
+
 Scan
 ----
 

@@ -93,10 +93,10 @@ proc dq_net_source {net corner} {
     set pin [dq_sta_pin $driver]
     set point [$driver getAvgXY]
   } else {
+    # the clock port, where the tree starts
     set bterm [lindex [$net getBTerms] 0]
-    set pin [get_ports [$bterm getName]]
-    set point [list 1 {*}[[lindex [$bterm getBPins] 0] getBBox] ]
-    set point [list 1 [expr { ([lindex $point 1] + [lindex $point 3]) / 2 }] [expr { ([lindex $point 2] + [lindex $point 4]) / 2 }]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list 0.0 [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   return [list [dq_arrival $pin $corner] [lindex $point 1] [lindex $point 2]]
 }
@@ -140,7 +140,12 @@ proc dq_early_macro_clocks {target_ps} {
     set launch_mean [dq_mean $launch]
     set macro_times {}
     foreach iterm $clock_pins {
-      lappend macro_times [dq_arrival [dq_sta_pin $iterm] $corner]
+      set time [dq_arrival [dq_sta_pin $iterm] $corner]
+      if { $time eq "" } {
+        utl::warn FLW 952 "[$inst getName]/[[$iterm getMTerm] getName]: no clock arrival"
+        continue
+      }
+      lappend macro_times $time
     }
     set macro_mean [dq_mean $macro_times]
     if { $launch_mean eq "" || $macro_mean eq "" } {
@@ -161,6 +166,10 @@ proc dq_early_macro_clocks {target_ps} {
       set root [dq_domain_root $net]
     }
     set moved_time [dq_arrival [dq_sta_pin [lindex $moved 0]] $corner]
+    if { $moved_time eq "" } {
+      utl::warn FLW 953 "[$inst getName]: no clock arrival where its clock would be moved"
+      continue
+    }
     set location [[lindex $moved 0] getAvgXY]
 
     set lead [expr { $launch_mean - $macro_mean }]

@@ -10,8 +10,8 @@ read_db $::env(DQ_VIEW_DB)
 # The inputs get no driving cell here, since write_timing_model would add its
 # delay to every arc that the top sees.
 set ::env(DQ_TIMING_VIEWS) 1
-set final [expr { $::env(DQ_VIEW_SOURCE) == "final" }]
-set ::clock_tree_built $final
+set source $::env(DQ_VIEW_SOURCE)
+set ::clock_tree_built [expr { $source != "placed" }]
 read_sdc $::env(DQ_VIEW_SDC)
 source $::env(SET_RC_TCL)
 
@@ -42,10 +42,15 @@ if { $::env(DQ_VIEW) == "lef" } {
   if { [llength $::env(CORNERS)] != 1 } {
     utl::error FLW 940 "a timing view needs exactly one corner, not $::env(CORNERS)"
   }
-  if { $final } {
+  # The routed engine is extracted. A tree that is not routed yet is estimated
+  # as the tree stage estimates it, with its clock wires on M5.
+  if { $source == "final" } {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
   } else {
+    if { $source != "placed" } {
+      set_wire_rc -clock -layer M5
+    }
     estimate_parasitics -placement
   }
 
@@ -65,7 +70,7 @@ if { $::env(DQ_VIEW) == "lef" } {
   # On the placed engine the model propagates the clock through the unbuilt
   # tree even when the clock is ideal (0.36 to 1.4 ns). The top is timed with
   # ideal clocks until its own tree is built, so those paths are zeroed.
-  if { !$final } {
+  if { $source == "placed" } {
     regsub -all $tree_path $text {\10\20\3} text
     set channel [open $::env(DQ_VIEW_OUTPUT) w]
     puts -nonewline $channel $text

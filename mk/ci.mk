@@ -3,13 +3,12 @@
 CI_STEPS := test-model bench-engine bench-top place-engine early-engine synth-top early-top check-floorplan check-floorplan-broken check-gating check-gating-bypassed
 
 # Every step runs even after a failure, so one landing shows all that is broken.
-# CI does not route the engine, so the top is placed on the placed engine's views.
 .PHONY: ci
 ci: ## every CI step in order, then the count passed and failed
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step VIEW_SOURCE=placed; then \
+	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \

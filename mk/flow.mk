@@ -17,11 +17,16 @@ ENGINE_DIR := $(BUILD)/dq_engine
 TOP_DIR := $(BUILD)/dq_quant
 ENGINE_RESULTS := $(ENGINE_DIR)/results/asap7/dq_engine/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dq_quant/base
-VIEWS = $(ENGINE_DIR)/$(if $(filter placed,$(VIEW_SOURCE)),views-placed,views)
+VIEWS_PLACED := $(ENGINE_DIR)/views-placed
+VIEWS_FINAL := $(ENGINE_DIR)/views
+# The top's tree may be built early on views of the globally routed engine
+# (TOP_VIEWS=$(ENGINE_DIR)/views-grt). Sign-off reads the final views whatever.
+TOP_VIEWS ?= $(VIEWS_FINAL)
 
 CELL_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
-# $(call orfs,LEVEL,SDC) runs the ORFS makefile for one level
+# $(call orfs,LEVEL,SDC,VIEWS) runs the ORFS makefile for one level, the top on the
+# engine views in VIEWS (those of the placed engine by default)
 orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
@@ -32,7 +37,7 @@ orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) --no-print-director
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(DONT_USE)" \
-	$(if $(filter dq_quant,$(1)),DQ_ENGINE_VIEWS=$(ROOT)/$(VIEWS)) \
+	$(if $(filter dq_quant,$(1)),DQ_ENGINE_VIEWS=$(ROOT)/$(or $(3),$(VIEWS_PLACED))) \
 	$(FLOW_ARGS)
 
 # $(call stamp,LEVEL,SDC,STAGE,FILES,SKIP) rewrites a stage's manifest when its inputs change.
@@ -83,29 +88,37 @@ $(ENGINE_DIR)/placed.odb: $(ENGINE_DIR)/stamps/place
 		do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ENGINE_RESULTS)/3_place.odb $@
 
-# The top is built on views of the final engine. CI, which does not route the
-# engine, places the top on views of the placed engine (VIEW_SOURCE=placed).
-VIEW_SOURCE ?= final
-VIEW_DB := $(ENGINE_DIR)/$(VIEW_SOURCE).odb
+# The top is placed with ideal clocks on views of the placed engine, whose
+# clock-tree paths are zeroed, and built from its clock tree on with views of
+# the final engine. CI, which does not route the engine, needs only the first.
 VIEW_CORNERS := lef slow typical fast
 
-views-engine: $(VIEWS)/dq_engine.lef ## abstract LEF and Liberty per corner of the engine (VIEW_SOURCE=final or placed)
-
-$(VIEWS)/stamp: $(VIEW_DB) FORCE
-	mkdir -p $(VIEWS)
-	sha256sum $(VIEW_DB) flow/write_views.tcl $(wildcard $(dir $(ENGINE_SDC))dq_engine_*) > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# $(call engine_views,FOLDER,DATABASE,SOURCE)
+define engine_views
+$(1)/stamp: $(2) FORCE
+	mkdir -p $(1)
+	sha256sum $(2) flow/write_views.tcl $$(wildcard $$(dir $$(ENGINE_SDC))dq_engine_*) > $$@.new
+	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Each Liberty view is written in a session of its own: with several corners
 # loaded, the fast view got the slow corner's clock-to-output.
-$(VIEWS)/dq_engine.lef: $(VIEWS)/stamp
-	for view in $(VIEW_CORNERS); do \
-		case $$view in lef) output=$(VIEWS)/dq_engine.lef ;; *) output=$(VIEWS)/dq_engine_$$view.lib ;; esac; \
-		$(call orfs,dq_engine,$(ENGINE_SDC)) run RUN_SCRIPT=$(ROOT)/flow/write_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$view CORNERS=$$([ $$view = lef ] && echo slow || echo $$view) \
-			DQ_VIEW=$$view DQ_VIEW_DB=$(ROOT)/$(VIEW_DB) DQ_VIEW_SOURCE=$(VIEW_SOURCE) \
-			DQ_VIEW_SDC=$(abspath $(ENGINE_SDC)) DQ_VIEW_OUTPUT=$(ROOT)/$$output || exit 1; \
+$(1)/dq_engine.lef: $(1)/stamp
+	for view in $$(VIEW_CORNERS); do \
+		case $$$$view in lef) output=$(1)/dq_engine.lef ;; *) output=$(1)/dq_engine_$$$$view.lib ;; esac; \
+		$$(call orfs,dq_engine,$$(ENGINE_SDC)) run RUN_SCRIPT=$$(ROOT)/flow/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$(3)_$$$$view CORNERS=$$$$([ $$$$view = lef ] && echo slow || echo $$$$view) \
+			DQ_VIEW=$$$$view DQ_VIEW_DB=$$(ROOT)/$(2) DQ_VIEW_SOURCE=$(3) \
+			DQ_VIEW_SDC=$$(abspath $$(ENGINE_SDC)) DQ_VIEW_OUTPUT=$$(ROOT)/$$$$output || exit 1; \
 	done
+endef
+
+$(eval $(call engine_views,$(VIEWS_PLACED),$(ENGINE_DIR)/placed.odb,placed))
+$(eval $(call engine_views,$(VIEWS_FINAL),$(ENGINE_DIR)/final.odb,final))
+$(eval $(call engine_views,$(ENGINE_DIR)/views-grt,$(ENGINE_DIR)/grt.odb,grt))
+
+.PHONY: views-engine-placed
+views-engine-placed: $(VIEWS_PLACED)/dq_engine.lef ## abstract LEF and Liberty per corner of the placed engine
+views-engine: $(VIEWS_FINAL)/dq_engine.lef ## abstract LEF and Liberty per corner of the final engine
 
 # ---------------------------------------------------------------- dq_quant
 
@@ -123,7 +136,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 		--json $(TOP_DIR)/units.json | tee $(TOP_DIR)/units.txt
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
-$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(VIEWS)/dq_engine.lef FORCE
+$(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(VIEWS_PLACED)/dq_engine.lef FORCE
 	@$(call stamp,dq_quant,$(TOP_SDC),floorplan,$(TOP_DIR)/synth.v flow/scan_swap.tcl)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
@@ -196,11 +209,11 @@ check-gating-bypassed: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the gat
 # timing loses against a level timed alone.
 LATE_ARGS := HOLD_SLACK_MARGIN=8 SETUP_SLACK_MARGIN=5
 
-stamp_late = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) -- $(call orfs,$(1),$(2)) $(LATE_ARGS)
-orfs_late = $(call orfs,$(1),$(2)) $(LATE_ARGS)
+stamp_late = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) -- $(call orfs_late,$(1),$(2))
+orfs_late = $(call orfs,$(1),$(2),$(TOP_VIEWS)) $(LATE_ARGS)
 
-# $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS) writes the rules from placement to GDS,
-# with the GDS of the level's hardened blocks.
+# $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS,VIEWS) writes the rules from placement to
+# GDS, with the GDS and the final views of the level's hardened blocks.
 define later_stages
 .PHONY: cts-$(5) grt-$(5) route-$(5) final-$(5)
 cts-$(5): $(2)/cts.odb ## clock tree of $(1), with repair on the built tree
@@ -208,7 +221,7 @@ grt-$(5): $(2)/grt.odb ## global route of $(1), with repair on its parasitics
 route-$(5): $(2)/routed.odb ## detailed route of $(1)
 final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
 
-$(2)/stamps/cts: $(2)/placed.odb FORCE
+$(2)/stamps/cts: $(2)/placed.odb $(7) FORCE
 	@$$(call stamp_late,$(1),$(4),cts,$(2)/stamps/place flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl)
 
 $(2)/cts.odb: $(2)/stamps/cts
@@ -247,4 +260,4 @@ $(2)/final.odb $(2)/final.v: $(2)/final.gds ;
 endef
 
 $(eval $(call later_stages,dq_engine,$(ENGINE_DIR),$(ENGINE_RESULTS),$(ENGINE_SDC),engine))
-$(eval $(call later_stages,dq_quant,$(TOP_DIR),$(TOP_RESULTS),$(TOP_SDC),top,$(ENGINE_DIR)/final.gds))
+$(eval $(call later_stages,dq_quant,$(TOP_DIR),$(TOP_RESULTS),$(TOP_SDC),top,$(ENGINE_DIR)/final.gds,$(TOP_VIEWS)/dq_engine.lef))

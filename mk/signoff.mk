@@ -22,9 +22,9 @@ early: early-engine early-top ## constraints and taps of both levels before rout
 early-engine: ## constraints and taps of the placed dq_engine
 	$(SIGNOFF) run signoff/dq_engine.toml --early $(BUILD)/dq_engine/placed.odb -j $(SIGNOFF_JOBS)
 
-early-top: $(VIEWS)/dq_engine.lef ## constraints of the synthesized dq_quant
+early-top: $(VIEWS_PLACED)/dq_engine.lef ## constraints of the synthesized dq_quant, on the placed engine's views
 	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS) \
-		-D engine_views=$(VIEWS)
+		-D engine_views=$(VIEWS_PLACED)
 
 .PHONY: signoff signoff-engine signoff-top signoff-validate
 signoff: signoff-engine signoff-top ## whole sign-off runs, engine first

@@ -1,4 +1,6 @@
 include = "signoff/dq_engine.limits.toml"
+# gate-level runs and the decks on 45,000 cells outlast the default time-outs
+patience = 3
 design = "designs/dq_engine.json"
 
 [files]

@@ -1,7 +1,9 @@
 include = "signoff/dq_quant.limits.toml"
+# gate-level runs and the decks on 45,000 cells outlast the default time-outs
+patience = 3
 design = "design.json"
 
-# CI, which does not route the engine, passes views-placed
+# the final engine's views; early runs in CI pass those of the placed engine
 [vars]
 engine_views = "build/dq_engine/views"
 
