@@ -15,6 +15,9 @@ interface specification (Adularia-DQ interface specification). This document
 defines the arithmetic, the pipeline, the clocks and resets, and the physical
 plan. The Python reference model follows this document bit for bit.
 
+The RTL is frozen at commit ``ae09ac7``. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit cites it.
+
 The add-compare-select structure, the modular path-cost arithmetic and the
 ring-buffer traceback follow Anders et al., "A 1.9Gb/s 358mW 16-to-256 State
 Reconfigurable Viterbi Accelerator in 90nm CMOS", ISSCC 2009, paper 14.2.

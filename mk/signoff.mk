@@ -3,11 +3,11 @@
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 
-# checks that CI runs on the RTL
-BENCH_CHECKS := lock,design,bench,mutants
+# checks that CI runs on the RTL, coverage from the RTL freeze on
+BENCH_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: bench bench-engine bench-top
-bench: bench-engine bench-top ## RTL checks of both levels (lock, design, bench, mutants)
+bench: bench-engine bench-top ## RTL checks of both levels (lock, design, bench, mutants, coverage)
 
 bench-engine: ## RTL checks of dq_engine
 	$(SIGNOFF) run signoff/dq_engine.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/dq_engine.bench -j $(SIGNOFF_JOBS)
