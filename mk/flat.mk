@@ -12,9 +12,10 @@ FLAT_ENGINES := u_engine0 u_engine1 u_engine2 u_engine3
 FLAT_STAGE ?= final
 FLAT_ENGINE_DB ?= $(BUILD)/dq_engine/$(FLAT_STAGE).odb
 FLAT_TOP_DB ?= $(BUILD)/dq_quant/$(FLAT_STAGE).odb
+# The parasitics are those that sign-off extracts, one file per kit corner.
 ifeq ($(FLAT_STAGE),final)
-FLAT_ENGINE_SPEF ?= $(BUILD)/dq_engine/final_%.spef
-FLAT_TOP_SPEF ?= $(BUILD)/dq_quant/final_%.spef
+FLAT_ENGINE_SPEF ?= $(BUILD)/signoff/dq_engine/parasitics/%.spef
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/dq_quant/parasitics/%.spef
 FLAT_CLOCK_TREE_BUILT ?= 1
 else
 FLAT_ENGINE_SPEF ?=
@@ -81,14 +82,15 @@ flat-netlists:
 # One sta session for each mode and corner, since several corners in one session mix clock latencies.
 flat_mode = $(word 1,$(subst _, ,$(1)))
 flat_corner = $(word 2,$(subst _, ,$(1)))
+flat_kit_corner = $(if $(filter slow,$(1)),SS,FF)
 
 $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	@echo "flat: $* session"
 	@FLAT_MODE=$(call flat_mode,$*) FLAT_CORNER=$(call flat_corner,$*) \
 	FLAT_LIBS="$(FLAT_LIBS_$(call flat_corner,$*))" \
 	FLAT_ENGINE_NETLIST=$(FLAT_OUT)/dq_engine.v FLAT_TOP_NETLIST=$(FLAT_OUT)/dq_quant.v \
-	FLAT_ENGINE_SPEF=$(subst %,$(call flat_corner,$*),$(FLAT_ENGINE_SPEF)) \
-	FLAT_TOP_SPEF=$(subst %,$(call flat_corner,$*),$(FLAT_TOP_SPEF)) \
+	FLAT_ENGINE_SPEF=$(subst %,$(call flat_kit_corner,$(call flat_corner,$*)),$(FLAT_ENGINE_SPEF)) \
+	FLAT_TOP_SPEF=$(subst %,$(call flat_kit_corner,$(call flat_corner,$*)),$(FLAT_TOP_SPEF)) \
 	FLAT_SDC=constraints/dq_quant_$(call flat_mode,$*).sdc FLAT_ENGINES="$(FLAT_ENGINES)" \
 	FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) FLAT_PERIOD_DIVISOR=$(FLAT_PERIOD_DIVISOR) \
 	FLAT_REPORT=$(FLAT_OUT)/$*.rpt FLAT_SUMMARY=$(FLAT_OUT)/$*.line \

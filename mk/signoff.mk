@@ -26,8 +26,23 @@ early-top: $(VIEWS_PLACED)/dq_engine.lef ## constraints of the synthesized dq_qu
 	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS) \
 		-D engine_views=$(VIEWS_PLACED)
 
-.PHONY: signoff signoff-engine signoff-top signoff-validate
-signoff: signoff-engine signoff-top ## whole sign-off runs, engine first
+.PHONY: signoff signoff-engine signoff-top signoff-project signoff-validate
+signoff: ## both levels to GDS, the whole sign-off of each, then the project's own checks
+	@failed=""; \
+	for step in signoff-engine signoff-top signoff-project; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+PROJECT_CHECKS := check-final flat-timing scan-sim power-ratios
+
+signoff-project: ## the project's own checks on both final databases
+	@failed=""; \
+	for step in $(PROJECT_CHECKS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-project: failed:$$failed"; exit 1; fi
 
 signoff-engine: $(ENGINE_DIR)/final.gds ## whole sign-off run of dq_engine, built to GDS first
 	$(SIGNOFF) run signoff/dq_engine.toml -j $(SIGNOFF_JOBS)

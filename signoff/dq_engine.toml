@@ -75,3 +75,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties the scan outputs low"
+
+# inputs that the engine never reads
+[[allow]]
+what = "unread_input"
+names = ["coef_size[0]", "coef_size[1]"]
+reason = "only coef_size >> 2 selects the region (specification, Arithmetic)"
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_data[7]", "tbl_data[15]", "tbl_data[23]", "tbl_data[31]", "tbl_data[39]", "tbl_data[47]", "tbl_data[55]", "tbl_data[63]"]
+reason = "every bin cost is at most 112, so bit 7 of each table byte is always 0 and the rate table stores seven bits (specification, Arithmetic)"
