@@ -106,7 +106,11 @@ First review
      - A 60 ps early macro clock built at SS shrank to about 33 ps at FF.
      - medium
      - The offset is sized at FF and checked at both corners.
-     - not run yet: the first clock-tree run record
+     - R04 and R05: the flow moves each macro's clock to the tree net that
+       gives a 50 ps lead at FF (estimated 42 ps for the ring macros, 48 and
+       45 ps for the context buffers), and the engine's sign-off timing meets
+       hold at SS and FF with the lead in place. The lead itself was not read
+       from sign-off's reports
 
 Second review
 -------------

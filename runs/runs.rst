@@ -63,3 +63,36 @@ something has a record in this folder.
      - not run
      - 43,758 (engines as macros)
      - r03_top_placement.rst
+   * - R04
+     - dq_engine
+     - ae09ac7 (RTL), 624d248 (flow)
+     - clock tree
+     - +8.4 (flow's estimate)
+     - 0
+     - +8.0 (flow's estimate)
+     - not run
+     - not run
+     - +5.2% in 3,580 hold buffers
+     - r04_engine_clock_tree.rst
+   * - R05
+     - dq_engine
+     - ae09ac7 (RTL), 624d248 (flow)
+     - GDS, whole sign-off run
+     - +14.1
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 5,682 (62.6% of the core)
+     - r05_engine_signoff.rst
+   * - R06
+     - dq_quant
+     - ae09ac7 (RTL), 3dc04c0 (flow)
+     - GDS, whole sign-off run
+     - -26.6
+     - -221.5
+     - -123.7
+     - 0
+     - not in yet
+     - 44,061 (engines as macros)
+     - r06_top_signoff.rst

@@ -17,45 +17,66 @@ recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, the testbench,
-the constraints and the flow through placement of both levels are in place.
-Clock trees, routing, GDS, the whole `signoff run`, power and IR drop have not
-run yet. Figures below come from commit `b51cdec` (RTL, vectors and flow at `CLASSES = 24`)
-unless a row names another commit.
+The design is **not signed off**. Both levels run from RTL to GDS, and each
+has had a whole `signoff run` (SIGNOFF FAIL at both, with every miss in
+`signoff/pending`). The RTL is frozen at commit `ae09ac7` (Adularia-DQ
+quantizer specification). Figures come from the RTL of `ae09ac7`, the engine
+layout of run R05 (flow of commit `624d248`) and the top layout of run R06
+(flow of commit `3dc04c0`) unless a row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock | 850 MHz (1.176 ns) at SS | worst setup slack +49.6 ps (engine), +185.4 ps (top), ideal clocks, after detailed placement | runs R02, R03 |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +14.1 ps, top -26.6 ps (12 lane inputs) | R05, R06 |
+| hold | 0 at every corner | engine +4.2 ps at FF; top -197.4 ps at SS, -123.7 ps at FF | R05, R06 |
 | throughput | at least 3.4 G coefficients/s | 3.4014 | bench `test=workload` |
 | sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 20,000 cells planned, 30,000 allowed | 32,094 logic cells (33,970 in all) at `CLASSES = 24` | run R01, `make synth-engine` |
-| shared part size | 16,000 cells planned | 12,233 cells | `make synth-top` |
-| utilization | 53% of the whole block | 54.2% | `make check-floorplan` |
-| SLVT share | at most 35% of cells | 30.3% (engine), 29.2% (top), placed | `make check-floorplan` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,427, four engines and the top) | `make check-gating` |
+| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (33,968 in all) | R01, R05 |
+| shared part size | 16,000 cells planned | 12,233 cells (commit `b51cdec`) | `make synth-top` |
+| utilization | 53% planned for the block | 60.4% of the block, 62.6% of the engine, final (54.2% placed) | R05, R06, `make check-final` |
+| SLVT share | at most 35% of cells | 26.1% (engine), 10.9% (top), final | `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431), final | `make check-final` |
+| engine clock | | latency 511.5 ps at SS, skew 132.9 ps, slew 71.2 ps at TT (bar 60) | R05 |
+| engine power, workload | | 15.4 mW (8.4 mW in the ring macros) | R05 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R05, R06 |
+| DRC, LVS | clean | engine clean (DRC on 36 of 120 windows); top LVS clean, DRC not in yet | R05, R06 |
+| scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass; top: 19 chains pass | `make scan-sim`, final databases |
 | idle power | at most 15% of full load | not measured yet | |
 | one engine busy | at most 40% of full load | not measured yet | |
-| static IR drop | 1.5% per level, 3% in all | not run yet | |
-| mutants, engine | 26 of 30 and 14 of 20 | passes | `make bench-engine` |
+| line and branch coverage | 90% | 100% and 100% at both levels | `make coverage` |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R05 |
 | mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top`, commit `3d64866` |
 
 ## Closed and open
 
 Closed: the specification and interface, the bit-exact Python model with its
 unit tests and vectors, the RTL of every unit at full size, the self-checking
-testbench (eleven runs, all passing on the RTL), constraints for both modes at
-both levels, the floorplan, power grid, scan insertion and placement of both
-levels, and CI.
+testbench (eleven runs, all passing on the RTL and on the synthesized and
+final netlists of both levels), constraints for both modes at both levels, the floorplan, power grid,
+scan insertion and placement of both levels, the clock trees with early SRAM
+clocks, routing of both levels, the engine's GDS and whole sign-off run, a
+four-state run in Icarus, flat timing and gate-level scripts, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The engine is 32,094 logic cells against 30,000 allowed (1.5 times the
+- The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
   planned 20,000). Run R01 gives the count by unit.
+- The engine's clock tree misses two bars (R05): the core reset's local
+  register sits 71 ps from the mean arrival at SS (bar 58.8 ps), and 9 clock
+  pins see 71 ps of slew at TT (bar 60 ps). An ECO has not run.
 - Seven mutants of the top's first draw survive, against a bar of four. Each
   changes no output (reasons in `signoff/pending`), so no test can catch them.
-- Every layout check: clock trees, routing, GDS, DRC, LVS, power and IR drop
-  have not run.
+- The top misses setup on 12 lane inputs (-26.6 ps), hold on engine outputs
+  (-197.4 ps at SS, -123.7 ps at FF) and at the lane output ports, slew on 31
+  pins, and has unlisted constant and unread register bits and a read-data
+  crossing entry that names the wrong register (R06). It was built on views of
+  the globally routed engine to save time, and is to be rebuilt on the final
+  views before these are diagnosed.
+- Not in when this landed: the top run's DRC, mutant and levels lines, flat
+  timing with the final parasitics, and the power ratios on the final
+  databases (9.7% idle and 31.1% one-engine on the placed databases).
+- Detailed routing took 2 hours 14 minutes on the engine, because the placer
+  left a fifth of the core empty and packed the rest (R05).
 
 ## Tools
 
@@ -74,6 +95,10 @@ The test command, which `.ci/run` calls:
 Other targets (`make help` lists them): `make model` regenerates the vectors,
 `make test-model` runs the model's unit tests, `make bench` runs the RTL checks
 of both levels, `make place-engine` and `make place-top` run the flow through
-placement, `make check-floorplan` checks the floorplan rules, `make early` runs
-the constraint checks before routing, and `make signoff` runs the whole
-sign-off (it fails until the flow reaches GDS).
+placement, `make final-engine` and `make final-top` run it to GDS (each stage
+restarts only when its inputs' content changes), `make check-floorplan` and
+`make check-final` check the floorplan rules, `make early` runs the constraint
+checks before routing, and `make signoff` rebuilds both levels to GDS from a
+clean checkout and runs the whole sign-off of each, then the project's own
+checks (`make check-final`, `make flat-timing`, `make scan-sim`,
+`make power-ratios`). It takes several hours and runs outside CI.
