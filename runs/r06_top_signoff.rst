@@ -43,5 +43,23 @@ so their hold rests on the minimum output delay of 0 at the top's ports
 against the engines' own clock latency. The next run builds the top on the
 final views before anything else is changed.
 
-Not in when this landed: the top run's drc, mutants and levels lines, flat
-timing and the power ratios on the final databases.
+Flat timing (``make flat-timing``) then linked the top with the four engine
+netlists and read sign-off's parasitics of both levels, a corner per session.
+It sees a different picture from the views: setup meets, and the hold misses
+are small and sit elsewhere.
+
+==============  =============  ==============================================
+func mode       setup          hold
+==============  =============  ==============================================
+SS              +14.1 ps       -48.3 ps, 56 endpoints (``u_acs/activity`` to ``u_rate/branch_cost`` inside the engines)
+FF              +353.2 ps      -51.7 ps, 79 endpoints (``ctx_data`` ports into ``u_context.write_word``)
+==============  =============  ==============================================
+
+So most of the view-based misses come from the views, not the layout, which
+supports rebuilding the top on the final views first. The engine's own run
+met hold at SS by 25 ps on the same paths that miss here, which is not
+explained yet. The power ratios on both final databases pass
+(``make power-ratios``: idle 12.2%, one engine 33.1% of all power at TT).
+
+Not in when this landed: the top run's drc, mutants and levels lines, and
+the shift-mode sessions of flat timing.

@@ -40,9 +40,10 @@ layout of run R05 (flow of commit `624d248`) and the top layout of run R06
 | engine power, workload | | 15.4 mW (8.4 mW in the ring macros) | R05 |
 | static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R05, R06 |
 | DRC, LVS | clean | engine clean (DRC on 36 of 120 windows); top LVS clean, DRC not in yet | R05, R06 |
+| flat timing, func | 0 at SS and FF | setup +14.1 ps at SS; hold -48.3 ps at SS, -51.7 ps at FF | `make flat-timing`, final databases and sign-off's parasitics |
 | scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass; top: 19 chains pass | `make scan-sim`, final databases |
-| idle power | at most 15% of full load | not measured yet | |
-| one engine busy | at most 40% of full load | not measured yet | |
+| idle power | at most 15% of full load | 12.2% of all power, 10.5% of standard-cell power (full load 86.3 mW at TT, 43.8 mW of it in standard cells) | `make power-ratios`, final databases of R05 and R06 |
+| one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios`, final databases |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make coverage` |
 | mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R05 |
 | mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top`, commit `3d64866` |
@@ -72,9 +73,16 @@ Open, each listed with its figure in `signoff/pending`:
   crossing entry that names the wrong register (R06). It was built on views of
   the globally routed engine to save time, and is to be rebuilt on the final
   views before these are diagnosed.
-- Not in when this landed: the top run's DRC, mutant and levels lines, flat
-  timing with the final parasitics, and the power ratios on the final
-  databases (9.7% idle and 31.1% one-engine on the placed databases).
+- Flat timing of both levels together (func mode) meets setup but misses
+  hold by 48 ps at SS inside the engines and by 52 ps at FF on the
+  `ctx_data` ports. Flat timing reads the mean clock arrival over every
+  register of the flat netlist, so its port budgets count from a different
+  point than each level's own sign-off.
+- Not in when this landed: the top run's DRC, mutant and levels lines, and
+  the shift-mode sessions of flat timing.
+- `make power-ratios` judges total power, macros included, while the
+  requirement names standard-cell power. Both ratios pass either way, and the
+  script's groups give the standard-cell figures in the table.
 - Detailed routing took 2 hours 14 minutes on the engine, because the placer
   left a fifth of the core empty and packed the rest (R05).
 
