@@ -80,11 +80,17 @@ Open, each listed with its figure in `signoff/pending`:
   point than each level's own sign-off.
 - Not in when this landed: the top run's DRC, mutant and levels lines, and
   the shift-mode sessions of flat timing.
+- `make signoff` has not run from a clean checkout. This pass drove the stage
+  targets by hand, with the top's tree built on views of the globally routed
+  engine (`TOP_VIEWS=build/dq_engine/views-grt`). A target that depends on the
+  top's final database rebuilds the top from its tree unless it is given the
+  same `TOP_VIEWS`.
+- Detailed routing took 2 hours 14 minutes on the engine and about 1 hour 45
+  minutes on the top. On the engine the placer left a fifth of the core empty
+  and packed the rest (R05).
 - `make power-ratios` judges total power, macros included, while the
   requirement names standard-cell power. Both ratios pass either way, and the
   script's groups give the standard-cell figures in the table.
-- Detailed routing took 2 hours 14 minutes on the engine, because the placer
-  left a fifth of the core empty and packed the rest (R05).
 
 ## Tools
 
