@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Idle and one-engine power against full load, from the three power reports.
 
-Each run gives the JSON of OpenSTA's report_power and the log of the run, whose
-activity annotation is checked too: a dump that names few pins would leave the
-power to default activities, and the check then fails.
+Each ratio is judged twice, on standard-cell power and on total power with the
+macros as their Liberty gives them, and must meet its limit both ways. Each run
+gives the JSON of OpenSTA's report_power and the log of the run, whose activity
+annotation is checked too: a dump that names few pins would leave the power to
+default activities, and the check then fails.
 """
 
 import argparse
@@ -25,6 +27,7 @@ def read_run(name, power_path, log_path, window):
     run = {
         "window_ns": [float(time) for time in window.split()],
         "total_mw": round(1e3 * float(report["Total"]["total"]), 4),
+        "cells_mw": round(1e3 * (float(report["Total"]["total"]) - float(report["Macro"]["total"])), 4),
         "groups_mw": {group.lower(): round(1e3 * float(values["total"]), 4) for group, values in report.items()},
         "pins_annotated": int(annotated.group(1)) if annotated else 0,
         "pins_unannotated": int(unannotated.group(1)) if unannotated else None,
@@ -56,22 +59,22 @@ def main():
         runs[name], found = read_run(name, power_path, log_path, window)
         problems += found
 
-    full = runs["workload"]["total_mw"]
-    ratios = {
-        "idle": round(runs["idle"]["total_mw"] / full, 4),
-        "one_engine": round(runs["one_engine"]["total_mw"] / full, 4),
-    }
+    ratios = {}
+    for kind in ("cells", "total"):
+        full = runs["workload"][f"{kind}_mw"]
+        ratios[kind] = {name: round(runs[name][f"{kind}_mw"] / full, 4) for name in ("idle", "one_engine")}
     limits = {"idle": arguments.idle_limit, "one_engine": arguments.one_engine_limit}
-    verdicts = {name: ratios[name] <= limits[name] for name in ratios}
+    verdicts = {name: max(ratios["cells"][name], ratios["total"][name]) <= limits[name] for name in limits}
 
-    print("power at TT, standard cells and macros, from gate-level activity")
+    print(f"{'power at TT from gate-level activity, mW':<44} {'cells':>9} {'macros':>9} {'total':>9}")
     for name, label in (("workload", "full load"), ("idle", "idle"), ("one_engine", "one engine busy")):
         run = runs[name]
         start, end = run["window_ns"]
-        print(f"  {label:<16} {run['total_mw']:9.3f} mW   window {start:.3f} to {end:.3f} ns")
+        print(f"  {label:<16} {start:9.3f} to {end:9.3f} ns {run['cells_mw']:9.3f} "
+              f"{run['total_mw'] - run['cells_mw']:9.3f} {run['total_mw']:9.3f}")
     for name, label in (("idle", "idle / full load"), ("one_engine", "one engine / full load")):
-        print(f"  {label:<24} {100 * ratios[name]:6.2f}%   limit {100 * limits[name]:.0f}%   "
-              f"{'PASS' if verdicts[name] else 'FAIL'}")
+        print(f"  {label:<24} cells {100 * ratios['cells'][name]:6.2f}%  total {100 * ratios['total'][name]:6.2f}%"
+              f"   limit {100 * limits[name]:.0f}%   {'PASS' if verdicts[name] else 'FAIL'}")
     for problem in problems:
         print(f"  FAIL {problem}")
 

@@ -88,9 +88,10 @@ Open, each listed with its figure in `signoff/pending`:
 - Detailed routing took 2 hours 14 minutes on the engine and about 1 hour 45
   minutes on the top. On the engine the placer left a fifth of the core empty
   and packed the rest (R05).
-- `make power-ratios` judges total power, macros included, while the
-  requirement names standard-cell power. Both ratios pass either way, and the
-  script's groups give the standard-cell figures in the table.
+- Idle power has little margin (12.2% of all power against 15%): the two
+  context buffers run on the ungated core clock, and their Liberty charges
+  every edge (4.6 mW of the 10.5 mW idle). `make power-ratios` judges both
+  standard-cell and total power.
 
 ## Tools
 

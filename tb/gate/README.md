@@ -63,11 +63,15 @@ of its net. `power.tcl` then reads the typical-corner Liberty, the netlists, the
 parasitics of both levels and the dump, and reports the power of standard cells
 and macros (the macros as their Liberty gives). The parasitics are extracted
 with the platform's RCX rules once the databases are routed, and estimated from
-placement before that, with ideal clocks.
+placement before that. The clocks are propagated once the clock tree is built,
+and ideal before.
 
-`power_ratios.py` prints the three powers and both ratios against 15% and 40%,
-writes `build/power/ratios.json`, and fails when a ratio is over its limit or
-when more than 1% of the pins got no activity from the dump.
+`power_ratios.py` prints the three powers, split into standard cells and
+macros, and both ratios against 15% and 40%. Each ratio must meet its limit on
+standard-cell power and on total power alike. The script writes
+`build/power/ratios.json`, and it fails as well when more than 1% of the pins
+got no activity from the dump (the clock tree's dummy loads, whose outputs
+drive nothing, are the only pins left without one).
 `make power-ratios-broken` takes the workload run as the idle one, so the idle
 ratio is 100% and the check must fail.
 
