@@ -61,5 +61,7 @@ met hold at SS by 25 ps on the same paths that miss here, which is not
 explained yet. The power ratios on both final databases pass
 (``make power-ratios``: idle 12.2%, one engine 33.1% of all power at TT).
 
-Not in when this landed: the top run's drc, mutants and levels lines, and
-the shift-mode sessions of flat timing.
+The top's mutant draw gave 23 of 30 and 19 of 20, as before the reset
+change, with the same seven survivors (``signoff/pending``). Not in when this
+landed: the top run's drc and levels lines, and the shift-mode sessions of
+flat timing.

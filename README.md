@@ -46,7 +46,7 @@ layout of run R05 (flow of commit `624d248`) and the top layout of run R06
 | one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios`, final databases |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make coverage` |
 | mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R05 |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | `make bench-top`, commit `3d64866` |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06 |
 
 ## Closed and open
 
@@ -78,8 +78,8 @@ Open, each listed with its figure in `signoff/pending`:
   `ctx_data` ports. Flat timing reads the mean clock arrival over every
   register of the flat netlist, so its port budgets count from a different
   point than each level's own sign-off.
-- Not in when this landed: the top run's DRC, mutant and levels lines, and
-  the shift-mode sessions of flat timing.
+- Not in when this landed: the top run's DRC and levels lines, and the
+  shift-mode sessions of flat timing.
 - `make signoff` has not run from a clean checkout. This pass drove the stage
   targets by hand, with the top's tree built on views of the globally routed
   engine (`TOP_VIEWS=build/dq_engine/views-grt`). A target that depends on the
