@@ -93,6 +93,6 @@ something has a record in this folder.
      - -221.5
      - -123.7
      - 0
-     - not in yet
+     - 0
      - 44,061 (engines as macros)
      - r06_top_signoff.rst

@@ -18,8 +18,8 @@ recorded in `runs/`.
 ## Status
 
 The design is **not signed off**. Both levels run from RTL to GDS, and each
-has had a whole `signoff run` (SIGNOFF FAIL at both, with every miss in
-`signoff/pending`). The RTL is frozen at commit `ae09ac7` (Adularia-DQ
+has had a whole `signoff run` (SIGNOFF FAIL at both). Every miss is listed in
+`signoff/pending`. The RTL is frozen at commit `ae09ac7` (Adularia-DQ
 quantizer specification). Figures come from the RTL of `ae09ac7`, the engine
 layout of run R05 (flow of commit `624d248`) and the top layout of run R06
 (flow of commit `3dc04c0`) unless a row names another source.
@@ -39,7 +39,7 @@ layout of run R05 (flow of commit `624d248`) and the top layout of run R06
 | engine clock | | latency 511.5 ps at SS, skew 132.9 ps, slew 71.2 ps at TT (bar 60) | R05 |
 | engine power, workload | | 15.4 mW (8.4 mW in the ring macros) | R05 |
 | static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R05, R06 |
-| DRC, LVS | clean | engine clean (DRC on 36 of 120 windows); top LVS clean, DRC not in yet | R05, R06 |
+| DRC, LVS | clean | clean at both levels (DRC on 36 of 120 windows of the engine, 101 of 504 of the top) | R05, R06 |
 | flat timing, func | 0 at SS and FF | setup +14.1 ps at SS; hold -48.3 ps at SS, -51.7 ps at FF | `make flat-timing`, final databases and sign-off's parasitics |
 | scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass; top: 19 chains pass | `make scan-sim`, final databases |
 | idle power | at most 15% of full load | 12.2% of all power, 10.5% of standard-cell power (full load 86.3 mW at TT, 43.8 mW of it in standard cells) | `make power-ratios`, final databases of R05 and R06 |
@@ -78,8 +78,9 @@ Open, each listed with its figure in `signoff/pending`:
   `ctx_data` ports. Flat timing reads the mean clock arrival over every
   register of the flat netlist, so its port budgets count from a different
   point than each level's own sign-off.
-- Not in when this landed: the top run's DRC and levels lines, and the
-  shift-mode sessions of flat timing.
+- The top's levels check stays open while the engine's run ends SIGNOFF
+  FAIL. The shift-mode sessions of flat timing had not finished when this
+  landed.
 - `make signoff` has not run from a clean checkout. This pass drove the stage
   targets by hand, with the top's tree built on views of the globally routed
   engine (`TOP_VIEWS=build/dq_engine/views-grt`). A target that depends on the
