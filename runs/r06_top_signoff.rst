@@ -66,4 +66,5 @@ The top's mutant draw gave 23 of 30 and 19 of 20, as before the reset
 change, with the same seven survivors (``signoff/pending``). The deck found no DRC
 marker on 101 of the top's 504 windows. The levels check stays open while the
 engine's own run ends SIGNOFF FAIL. The shift-mode sessions of flat timing
-had not finished when this landed.
+were stopped by a 15-minute limit on the run before they finished, so shift
+mode has no flat figure.

@@ -79,8 +79,8 @@ Open, each listed with its figure in `signoff/pending`:
   register of the flat netlist, so its port budgets count from a different
   point than each level's own sign-off.
 - The top's levels check stays open while the engine's run ends SIGNOFF
-  FAIL. The shift-mode sessions of flat timing had not finished when this
-  landed.
+  FAIL. The shift-mode sessions of flat timing were stopped by a 15-minute
+  limit on the run before they finished, so shift mode has no flat figure.
 - `make signoff` has not run from a clean checkout. This pass drove the stage
   targets by hand, with the top's tree built on views of the globally routed
   engine (`TOP_VIEWS=build/dq_engine/views-grt`). A target that depends on the
