@@ -48,7 +48,10 @@ export PDN_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/check_place.tcl
-export PLACE_DENSITY_LB_ADDON = 0.2
+# A small addon spreads the cells over the whole core: at 0.2 the engine's placer
+# left the west fifth empty and packed the rest (run R05), and detailed routing
+# then took 2 h 14 min.
+export PLACE_DENSITY_LB_ADDON = 0.05
 
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -60,3 +63,6 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# global route: M2 derated harder than the platform does (reasons in the script)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl

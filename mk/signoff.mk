@@ -27,9 +27,12 @@ early-top: $(VIEWS_PLACED)/dq_engine.lef ## constraints of the synthesized dq_qu
 		-D engine_views=$(VIEWS_PLACED)
 
 .PHONY: signoff signoff-engine signoff-top signoff-project signoff-validate
+# The engine's sign-off run and the top's build from its clock tree on both wait
+# only for the engine's GDS and views, so they run side by side.
 signoff: ## both levels to GDS, the whole sign-off of each, then the project's own checks
 	@failed=""; \
-	for step in signoff-engine signoff-top signoff-project; do \
+	$(MAKE) --no-print-directory -j2 -k signoff-engine final-top || failed="$$failed signoff-engine/final-top"; \
+	for step in signoff-top signoff-project; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
