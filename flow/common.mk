@@ -64,5 +64,8 @@ export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# ECO on the routed database: leaf clock nets wider than this (um) are split
+export ECO_LEAF_SPAN = 50
+
 # global route: M2 derated harder than the platform does (reasons in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl

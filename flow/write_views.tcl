@@ -45,8 +45,13 @@ if { $::env(DQ_VIEW) == "lef" } {
   # The routed engine is extracted. A tree that is not routed yet is estimated
   # as the tree stage estimates it, with its clock wires on M5.
   if { $source == "final" } {
+    # The extraction only reaches the timer through a SPEF: read alone, every
+    # driver stays unannotated and the view has no wire delay.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/views_$::env(DQ_VIEW).spef
+    write_spef $spef
+    read_spef $spef
   } else {
     if { $source != "placed" } {
       set_wire_rc -clock -layer M5
@@ -56,6 +61,7 @@ if { $::env(DQ_VIEW) == "lef" } {
 
   # the model carries no source latency of its own
   set_clock_latency -source 0 [all_clocks]
+  report_parasitic_annotation
   write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
     -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
 

@@ -215,10 +215,11 @@ orfs_late = $(call orfs,$(1),$(2),$(TOP_VIEWS)) $(LATE_ARGS)
 # $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS,VIEWS) writes the rules from placement to
 # GDS, with the GDS and the final views of the level's hardened blocks.
 define later_stages
-.PHONY: cts-$(5) grt-$(5) route-$(5) final-$(5)
+.PHONY: cts-$(5) grt-$(5) route-$(5) eco-$(5) final-$(5)
 cts-$(5): $(2)/cts.odb ## clock tree of $(1), with repair on the built tree
 grt-$(5): $(2)/grt.odb ## global route of $(1), with repair on its parasitics
 route-$(5): $(2)/routed.odb ## detailed route of $(1)
+eco-$(5): $(2)/eco.odb ## clock ECO on the routed $(1)
 final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
 
 $(2)/stamps/cts: $(2)/placed.odb $(7) FORCE
@@ -245,11 +246,21 @@ $(2)/routed.odb: $(2)/stamps/route
 	$$(call orfs_late,$(1),$(4)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(3)/5_route.odb $$@
 
-$(2)/stamps/final: $(2)/routed.odb $(6) FORCE
-	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/route) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
+# The ECO reads the routed database and writes the one that fill and GDS start from.
+$(2)/stamps/eco: $(2)/routed.odb FORCE
+	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl) CORNERS=typical
+
+$(2)/eco.odb: $(2)/stamps/eco
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) CORNERS=typical run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		DQ_ECO_INPUT=$(ROOT)/$(2)/routed.odb DQ_ECO_OUTPUT=$(ROOT)/$$@
+
+$(2)/stamps/final: $(2)/eco.odb $(6) FORCE
+	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
 
 $(2)/final.gds: $(2)/stamps/final
 	rm -f $$@
+	cp $(2)/eco.odb $(3)/5_route.odb
 	$$(call orfs_late,$(1),$(4)) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6)) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(3)/6_final.odb $(2)/final.odb

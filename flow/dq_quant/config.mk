@@ -15,6 +15,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(DQ_ENGINE_VIEW
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export DQ_SLOW_LIBS = $(DQ_ENGINE_VIEWS)/dq_engine_slow.lib
 export DQ_FAST_LIBS = $(DQ_ENGINE_VIEWS)/dq_engine_fast.lib
+export TYPICAL_LIB_FILES += $(DQ_ENGINE_VIEWS)/dq_engine_typical.lib
 
 export DIE_AREA = $(DQ_TOP_DIE_AREA)
 export CORE_AREA = $(DQ_TOP_CORE_AREA)
