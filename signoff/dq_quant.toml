@@ -64,6 +64,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis, and the RTL ties the scan outputs low"
 
+# unused configuration bits
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[21]", "cfg_rdata[23]", "cfg_rdata[24]",
+         "cfg_rdata[25]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[31]"]
+reason = "only ID has read bits above 15, and these are the zeros of its fixed 0x4451 in bits 31:16, so they read 0 at every address (Adularia-DQ interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]",
+         "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+         "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register has a bit above 15, and bits not listed ignore writes (Adularia-DQ interface specification, Registers)"
+
 # configuration handshake
 [[crossing]]
 scheme = "synchroniser"
@@ -81,9 +95,12 @@ from = ["cfg_we", "cfg_addr", "cfg_wdata"]
 reason = "the host holds write enable, address and data until cfg_ack, and the capture gate opens only after the synchronized request"
 
 # The host, outside the netlist, qualifies the read data by cfg_ack, so no structure here can show it.
+# Synthesis names the read_data flops after the port they drive, and merges the
+# bits that only ID sets into u_config.cfg_rdata[26].
 [[crossing]]
 scheme = "other"
-from = ["u_config.read_data"]
+from = ["u_config.cfg_rdata"]
+to = ["cfg_rdata"]
 reason = "read data is loaded four core cycles before the acknowledge rises and held until cfg_req falls, and the host samples it only with cfg_ack high"
 
 # No mode is named: once the scan flops are in, every scan enable is held at 1 in shift
