@@ -46,7 +46,12 @@ tree.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 10 fF.
 When the flow writes the engine's timing views it sets ``DQ_TIMING_VIEWS``, and
 the inputs then get no driving cell, because ``write_timing_model`` would add
-that cell's delay to every arc that the top sees.
+that cell's delay to every arc that the top sees. Each view is written in a
+session with one corner loaded. The final engine is extracted and its SPEF is
+read back before the model is written, because the extraction alone does not
+annotate the timer. The views of R05 were written without that step, so they
+had no wire delay at all (the slow view's clock-to-output on ``lvl_first`` was
+447 ps, against the engine's own mean clock arrival of 511 ps).
 
 Engine budgets
 --------------

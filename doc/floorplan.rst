@@ -168,6 +168,25 @@ at SS, and the lead that the final layout gives is checked at both corners by
 sign-off's timing. The top's tree is balanced by the tree builder against the
 engines' clock latency, which their timing views carry.
 
+On a core as long and flat as the engine's, the tree builder can leave one leaf
+buffer driving sinks 100 um apart. In run R05 two such leaves gave 71 ps of
+clock slew at TT and a port register clocked 71 ps after the mean. An ECO stage
+between detailed route and fill splits every leaf net whose sinks spread wider
+than 50 um along the core. Each further group of sinks gets a copy of the leaf's
+driver at its centroid, fed from the driver's own input, so a clock gate's copy
+shares its enable. Only the new cells are placed and only the touched nets are
+routed again.
+
+Placement and routing
+---------------------
+
+The placer's target density is 0.05 above the design's own density. At 0.2 the
+engine's placer left the west fifth of the core empty and packed the rest, and
+global route then filled 49% of M2 against 30 to 37% of M3 and M4. Global route
+also derates M2 by 0.55 (M3 by 0.35, the layers above by 0.20, against the
+platform's 0.25 on every layer) so that horizontal wiring moves up to M4 and
+M6. The placer keeps the platform's derating.
+
 Scan
 ----
 

@@ -15,6 +15,12 @@ set_false_path -from [get_ports scan_en]
 source [file join [file dirname [info script]] macro_clock.tcl]
 dq_early_macro_clocks 50
 
+# stretched leaf nets
+source [file join [file dirname [info script]] leaf_split.tcl]
+set stretched [dq_stretched_leaves [ord::get_db_block] $::env(ECO_LEAF_SPAN)]
+puts "leaf split: [llength $stretched] leaf clock nets wider than $::env(ECO_LEAF_SPAN) um"
+dq_split_leaves [ord::get_db_block] $stretched $::env(ECO_LEAF_SPAN)
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -223,7 +223,7 @@ eco-$(5): $(2)/eco.odb ## clock ECO on the routed $(1)
 final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
 
 $(2)/stamps/cts: $(2)/placed.odb $(7) FORCE
-	@$$(call stamp_late,$(1),$(4),cts,$(2)/stamps/place flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl)
+	@$$(call stamp_late,$(1),$(4),cts,$(2)/stamps/place flow/cts_pre.tcl flow/cts_post.tcl flow/macro_clock.tcl flow/leaf_split.tcl)
 
 $(2)/cts.odb: $(2)/stamps/cts
 	rm -f $$@
@@ -248,7 +248,7 @@ $(2)/routed.odb: $(2)/stamps/route
 
 # The ECO reads the routed database and writes the one that fill and GDS start from.
 $(2)/stamps/eco: $(2)/routed.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl) CORNERS=typical
+	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl) CORNERS=typical
 
 $(2)/eco.odb: $(2)/stamps/eco
 	rm -f $$@
