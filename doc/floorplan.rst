@@ -183,7 +183,7 @@ Placement and routing
 The placer's target density is 0.05 above the design's own density. At 0.2 the
 engine's placer left the west fifth of the core empty and packed the rest, and
 global route then filled 49% of M2 against 30 to 37% of M3 and M4. Global route
-also derates M2 by 0.55 (M3 by 0.35, the layers above by 0.20, against the
+also derates M2 by 0.40 (M3 by 0.30, the layers above by 0.20, against the
 platform's 0.25 on every layer) so that horizontal wiring moves up to M4 and
 M6. The placer keeps the platform's derating.
 
