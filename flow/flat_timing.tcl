@@ -28,16 +28,34 @@ proc worst_of {table key} {
   return [lindex [dict get $table $key] 0]
 }
 
-# The count worst paths over every path group, ties included, with the given report options.
-proc report_worst {path_delay count options args} {
-  set ends [find_timing_paths -path_delay $path_delay -sort_by_slack -group_path_count $count {*}$args]
-  if {![llength $ends]} {
-    write_report "No path.\n"
-    return
+# The count worst setup and then hold paths over every path group, ties included,
+# with the given report options. A search with -through takes as long as a full
+# update and leaves the plain arrivals stale, so both checks come from one search.
+proc report_worst {count title options args} {
+  set ends [find_timing_paths -path_delay min_max -sort_by_slack -group_path_count $count {*}$args]
+  sta::parse_report_path_options report_worst options full 1
+  foreach min_max {max min} check {setup hold} {
+    write_report "\n$count worst $check paths$title\n"
+    set side {}
+    foreach end $ends {
+      if {[$end min_max] eq $min_max} { lappend side $end }
+    }
+    if {![llength $side]} {
+      write_report "No path.\n"
+      continue
+    }
+    set last [get_property [lindex $side [expr {min($count, [llength $side]) - 1}]] slack]
+    set shown {}
+    foreach end $side {
+      if {[get_property $end slack] <= $last + 0.005} { lappend shown $end }
+    }
+    sta::redirect_file_append_begin $::report
+    try {
+      sta::report_path_ends $shown
+    } finally {
+      sta::redirect_file_end
+    }
   }
-  set last [get_property [lindex $ends [expr {min($count, [llength $ends]) - 1}]] slack]
-  report_checks -path_delay $path_delay -sort_by_slack -group_path_count $count \
-    -slack_max [expr {$last + 0.005}] {*}$options {*}$args >> $::report
 }
 
 set mode [require FLAT_MODE]
@@ -236,7 +254,13 @@ foreach key [lsort -unique [lmap {key value} $port_worst { lrange $key 0 1 }]] {
 }
 
 # constraint check
-with_output_to_variable constraint_text { check_setup }
+# with_output_to_variable swallows errors, and an empty text would pass.
+sta::redirect_string_begin
+try {
+  check_setup
+} finally {
+  set constraint_text [sta::redirect_string_end]
+}
 set untimed_endpoints 0
 set unclocked_pins 0
 regexp {There (?:is|are) (\d+) unconstrained endpoint} $constraint_text -> untimed_endpoints
@@ -297,17 +321,11 @@ if {[dict size $untimed]} {
 
 write_report "\nConstraint check\n\n[string trim $constraint_text]"
 
-set path_options {-format full_clock_expanded -fields {slew cap fanout} -digits 2}
-write_report "\n10 worst setup paths\n"
-report_worst max 10 $path_options
-write_report "\n10 worst hold paths\n"
-report_worst min 10 $path_options
-
-set path_options {-format full_clock_expanded -fields {slew cap fanout hier} -digits 2}
-write_report "\n10 worst setup paths across an engine boundary\n"
-report_worst max 10 $path_options -through $boundary_pins
-write_report "\n10 worst hold paths across an engine boundary\n"
-report_worst min 10 $path_options -through $boundary_pins
+# worst paths
+# The boundary search comes last, because it leaves the plain arrivals stale.
+report_worst 10 "" {-format full_clock_expanded -fields {slew cap fanout} -digits 2}
+report_worst 10 " across an engine boundary" {-format full_clock_expanded -fields {slew cap fanout hier} -digits 2} \
+  -through $boundary_pins
 
 set seconds [expr {[clock seconds] - $started}]
 write_report "\nSession time $seconds s"

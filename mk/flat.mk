@@ -1,7 +1,9 @@
 # Flat timing of dq_quant with the engine netlists inside, in OpenSTA
 
 FLAT_DIR ?= $(BUILD)/flat
-FLAT_JOBS ?= 2
+# A session takes 5 to 8 minutes and 2.7 GB on the final databases, so the four
+# take 11 to 15 minutes two at a time, the longer on a busy machine.
+FLAT_JOBS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
