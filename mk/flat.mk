@@ -2,7 +2,7 @@
 
 FLAT_DIR ?= $(BUILD)/flat
 # A session takes 5 to 8 minutes and 2.7 GB on the final databases, so the four
-# take 11 to 15 minutes two at a time, the longer on a busy machine.
+# run side by side in about 8 minutes.
 FLAT_JOBS ?= 4
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
