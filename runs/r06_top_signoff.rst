@@ -52,19 +52,24 @@ are small and sit elsewhere.
 ==============  =============  ==============================================
 func mode       setup          hold
 ==============  =============  ==============================================
-SS              +14.1 ps       -48.3 ps, 56 endpoints (``u_acs/activity`` to ``u_rate/branch_cost`` inside the engines)
+SS              +14.1 ps       -48.3 ps, 56 endpoints (``scan_in[16]`` to a ``u_config`` SI pin, ``ctx_data`` into ``u_context.write_word``)
 FF              +353.2 ps      -51.7 ps, 79 endpoints (``ctx_data`` ports into ``u_context.write_word``)
 ==============  =============  ==============================================
 
 So most of the view-based misses come from the views, not the layout, which
-supports rebuilding the top on the final views first. The engine's own run
-met hold at SS by 25 ps on the same paths that miss here, which is not
-explained yet. The power ratios on both final databases pass
+supports rebuilding the top on the final views first. (An earlier version of
+this table put the SS hold miss inside the engines, on ``u_acs/activity`` to
+``u_rate/branch_cost``; that is the worst SS setup path. A later read of the
+same reports corrected it.) The views were later found to carry no wire delay
+at all (run R07). The power ratios on both final databases pass
 (``make power-ratios``: idle 12.2%, one engine 33.1% of all power at TT).
 
 The top's mutant draw gave 23 of 30 and 19 of 20, as before the reset
 change, with the same seven survivors (``signoff/pending``). The deck found no DRC
 marker on 101 of the top's 504 windows. The levels check stays open while the
 engine's own run ends SIGNOFF FAIL. The shift-mode sessions of flat timing
-were stopped by a 15-minute limit on the run before they finished, so shift
-mode has no flat figure.
+were stopped by a 15-minute limit on the run before they finished. A later
+run of the same databases with the reworked script gave shift mode setup
++916.4 ps at SS and the same hold misses as func mode (-48.3 ps at SS,
+-51.7 ps at FF), because the scan flop's hold check on D does not depend on
+the scan enable.
