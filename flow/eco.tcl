@@ -39,8 +39,66 @@ proc dq_worst_slew {iterms} {
   return $worst
 }
 
+# clock pins at typical: worst slew, and the spread of the port registers
+proc dq_clock_report {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  set slews {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [dq_is_clock_driver $inst] || [$inst isBlock] } {
+        continue
+      }
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+      set arrival [get_property $pin arrival_max_rise]
+      if { $arrival ne "" } {
+        dict set arrivals [$inst getName] $arrival
+      }
+    }
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set count 0
+  foreach entry $slews {
+    if { [lindex $entry 0] > 55.0 } {
+      incr count
+    }
+  }
+  puts [format "eco: worst clock-pin slew %.1f ps at %s, %d of %d pins over 55 ps" \
+    {*}[lindex $slews 0] $count [llength $slews]]
+
+  set values [dict values $arrivals]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  # registers that an input reaches, and the worst register behind each output
+  set ports {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ports [get_full_name [[get_property $end endpoint] instance]]
+  }
+  foreach end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ports [get_full_name [[get_property $end startpoint] instance]]
+  }
+  set worst 0.0
+  set worst_name ""
+  foreach name [lsort -unique $ports] {
+    if { [dict exists $arrivals $name] } {
+      set offset [expr { abs([dict get $arrivals $name] - $mean) }]
+      if { $offset > $worst } {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+  }
+  puts [format "eco: mean clock arrival %.1f ps; port register furthest from it %s, %.1f ps" \
+    $mean $worst_name $worst]
+}
+
 # before
 dq_extract
+dq_clock_report
 set span $::env(ECO_LEAF_SPAN)
 set stretched [dq_stretched_leaves $block $span]
 puts "eco: [llength $stretched] leaf clock nets wider than $span um"
@@ -92,6 +150,7 @@ if { ![design_is_routed] } {
 
 # after
 dq_extract
+dq_clock_report
 foreach entry $stretched {
   lassign $entry net driver sinks width
   puts [format "eco:   %s, worst slew %.1f ps" [$net getName] [dq_worst_slew $sinks]]

@@ -111,10 +111,15 @@ The test command, which `.ci/run` calls:
 Other targets (`make help` lists them): `make model` regenerates the vectors,
 `make test-model` runs the model's unit tests, `make bench` runs the RTL checks
 of both levels, `make place-engine` and `make place-top` run the flow through
-placement, `make final-engine` and `make final-top` run it to GDS (each stage
-restarts only when its inputs' content changes), `make check-floorplan` and
+placement, `make final-engine` and `make final-top` run it to GDS through
+the clock tree, global route, detailed route and a clock ECO on the routed
+database (`make cts-engine`, `grt-engine`, `route-engine`, `eco-engine` and
+the same for `-top`; each stage restarts only when its inputs' content
+changes), `make check-floorplan` and
 `make check-final` check the floorplan rules, `make early` runs the constraint
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
 clean checkout and runs the whole sign-off of each, then the project's own
 checks (`make check-final`, `make flat-timing`, `make scan-sim`,
-`make power-ratios`). It takes several hours and runs outside CI.
+`make power-ratios`). It takes about six hours on 8 threads and runs outside
+CI. The engine's sign-off run and the top's build from its clock tree run side
+by side.
