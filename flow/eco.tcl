@@ -27,18 +27,6 @@ proc dq_extract {} {
   read_spef $::env(RESULTS_DIR)/eco.spef
 }
 
-proc dq_worst_slew {iterms} {
-  set worst 0.0
-  foreach iterm $iterms {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
-    if { $slew ne "" && $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
 # clock pins at typical: worst slew, and the spread of the port registers
 proc dq_clock_report {} {
   set block [ord::get_db_block]
@@ -96,24 +84,24 @@ proc dq_clock_report {} {
     $mean $worst_name $worst]
 }
 
-# before
-dq_extract
-dq_clock_report
+# Extraction rewrites the routed wires in the database (run R07 lost most of
+# their segments and its sign-off failed routing, DRC and LVS), so nothing is
+# written after it: an untouched database is copied as a file, and an edited one
+# is written before it is extracted.
 set span $::env(ECO_LEAF_SPAN)
 set stretched [dq_stretched_leaves $block $span]
 puts "eco: [llength $stretched] leaf clock nets wider than $span um"
 foreach entry $stretched {
   lassign $entry net driver sinks width
-  puts [format "eco:   %s, %d sinks over %.1f um, worst slew %.1f ps" [$net getName] \
-    [llength $sinks] [expr { $width / double([$block getDbUnitsPerMicron]) }] [dq_worst_slew $sinks]]
+  puts [format "eco:   %s, %d sinks over %.1f um" [$net getName] \
+    [llength $sinks] [expr { $width / double([$block getDbUnitsPerMicron]) }]]
 }
 if { [llength $stretched] == 0 } {
-  write_db $::env(DQ_ECO_OUTPUT)
+  file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)
+  dq_extract
+  dq_clock_report
   exit
 }
-report_clock_skew -setup -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 
 # split, then place only the new cells
 remove_fillers
@@ -147,15 +135,11 @@ check_placement -verbose
 if { ![design_is_routed] } {
   utl::error FLW 950 "unrouted nets after the ECO"
 }
+write_db $::env(DQ_ECO_OUTPUT)
 
 # after
 dq_extract
 dq_clock_report
-foreach entry $stretched {
-  lassign $entry net driver sinks width
-  puts [format "eco:   %s, worst slew %.1f ps" [$net getName] [dq_worst_slew $sinks]]
-}
 report_clock_skew -setup -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_db $::env(DQ_ECO_OUTPUT)
