@@ -170,12 +170,17 @@ engines' clock latency, which their timing views carry.
 
 On a core as long and flat as the engine's, the tree builder can leave one leaf
 buffer driving sinks 100 um apart. In run R05 two such leaves gave 71 ps of
-clock slew at TT and a port register clocked 71 ps after the mean. An ECO stage
-between detailed route and fill splits every leaf net whose sinks spread wider
-than 50 um along the core. Each further group of sinks gets a copy of the leaf's
+clock slew at TT and a port register clocked 71 ps after the mean. Right after
+the tree is built, the flow splits every leaf net whose sinks spread wider than
+50 um along the core. Each further group of sinks gets a copy of the leaf's
 driver at its centroid, fed from the driver's own input, so a clock gate's copy
-shares its enable. Only the new cells are placed and only the touched nets are
-routed again.
+shares its enable. In run R07 this split 12 nets and the slew fell to 41 ps.
+
+An ECO stage runs on the routed database before fill. It repeats the split for
+any leaf that the later repairs stretched again (placing only the new cells and
+routing only the touched nets), then swaps cells to their faster or slower
+threshold-voltage twins for the last setup and hold misses. The twins share a
+footprint, so the swaps need no routing. Flops are not swapped.
 
 Placement and routing
 ---------------------
@@ -185,7 +190,9 @@ engine's placer left the west fifth of the core empty and packed the rest, and
 global route then filled 49% of M2 against 30 to 37% of M3 and M4. Global route
 also derates M2 by 0.40 (M3 by 0.30, the layers above by 0.20, against the
 platform's 0.25 on every layer) so that horizontal wiring moves up to M4 and
-M6. The placer keeps the platform's derating.
+M6. The placer keeps the platform's derating. In run R07 the router's
+violations fell by about a tenth, but detailed routing still took 2 hours 14
+minutes, most of it on M2 end-of-line keep-outs in its first pass.
 
 Scan
 ----

@@ -96,3 +96,14 @@ something has a record in this folder.
      - 0
      - 44,061 (engines as macros)
      - r06_top_signoff.rst
+   * - R07
+     - dq_engine
+     - ae09ac7 (RTL), 542ab12 (flow); make signoff on a clean clone
+     - GDS, whole sign-off run
+     - -0.4
+     - -0.4
+     - -3.5
+     - 0
+     - 0
+     - 5,650 (62% of the core)
+     - r07_engine_release.rst

@@ -17,78 +17,78 @@ recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels run from RTL to GDS, and each
-has had a whole `signoff run` (SIGNOFF FAIL at both). Every miss is listed in
-`signoff/pending`. The RTL is frozen at commit `ae09ac7` (Adularia-DQ
-quantizer specification). Figures come from the RTL of `ae09ac7`, the engine
-layout of run R05 (flow of commit `624d248`) and the top layout of run R06
-(flow of commit `3dc04c0`) unless a row names another source.
+The design is **not signed off**. The engine (`dq_engine`) was rebuilt from a
+clean clone by `make signoff` and its whole `signoff run` ends SIGNOFF FAIL on
+two slack misses of a few ps, with its size over the bar and no recorded run
+as the open items (run R07). The top (`dq_quant`) has not been rebuilt since
+run R06, whose build and sign-off used engine views that turned out to carry
+no wire delay. Every miss is listed in `signoff/pending`. The RTL is frozen at
+commit `ae09ac7` (Adularia-DQ quantizer specification). Engine figures come
+from run R07 (flow of commit `542ab12`), top figures from run R06 (flow of
+commit `3dc04c0`), unless a row names another source.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +14.1 ps, top -26.6 ps (12 lane inputs) | R05, R06 |
-| hold | 0 at every corner | engine +4.2 ps at FF; top -197.4 ps at SS, -123.7 ps at FF | R05, R06 |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine -0.4 ps on one endpoint; top -26.6 ps on 12 lane inputs | R07, R06 |
+| hold | 0 at every corner | engine -3.5 ps at FF on two scan paths, +16.4 ps at SS; top -197.4 ps at SS, -123.7 ps at FF | R07, R06 |
 | throughput | at least 3.4 G coefficients/s | 3.4014 | bench `test=workload` |
 | sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (33,968 in all) | R01, R05 |
+| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (41,689 placed) | R01, R07 |
 | shared part size | 16,000 cells planned | 12,233 cells (commit `b51cdec`) | `make synth-top` |
-| utilization | 53% planned for the block | 60.4% of the block, 62.6% of the engine, final (54.2% placed) | R05, R06, `make check-final` |
-| SLVT share | at most 35% of cells | 26.1% (engine), 10.9% (top), final | `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431), final | `make check-final` |
-| engine clock | | latency 511.5 ps at SS, skew 132.9 ps, slew 71.2 ps at TT (bar 60) | R05 |
-| engine power, workload | | 15.4 mW (8.4 mW in the ring macros) | R05 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R05, R06 |
-| DRC, LVS | clean | clean at both levels (DRC on 36 of 120 windows of the engine, 101 of 504 of the top) | R05, R06 |
-| flat timing, func | 0 at SS and FF | setup +14.1 ps at SS; hold -48.3 ps at SS, -51.7 ps at FF | `make flat-timing`, final databases and sign-off's parasitics |
-| scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass; top: 19 chains pass | `make scan-sim`, final databases |
-| idle power | at most 15% of full load | 12.2% of all power, 10.5% of standard-cell power (full load 86.3 mW at TT, 43.8 mW of it in standard cells) | `make power-ratios`, final databases of R05 and R06 |
-| one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios`, final databases |
-| line and branch coverage | 90% | 100% and 100% at both levels | `make coverage` |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R05 |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06 |
+| utilization | 53% planned for the block | engine 62% final; block 60.4% with the R05 engine | R07, `make check-final` on R05 and R06 |
+| SLVT share | at most 35% of cells | 26.1% (engine), 10.9% (top), final | `make check-final` on R05 and R06 |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | CI `check-gating`, placed databases |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R07 |
+| engine power, workload | | 15.4 mW at TT (8.4 mW in the ring macros) | R07 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R07, R06 |
+| DRC, LVS | clean | clean at both levels (engine all 258 rules; top 101 of 504 windows) | R07, R06 |
+| flat timing, both modes | 0 at SS and FF | setup +14.1 ps at SS; hold -48.3 ps at SS, -51.7 ps at FF (`scan_in[16]`, `ctx_data`) | `make flat-timing` on R05 and R06 |
+| scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass (R07); top: 19 chains pass (R06) | `make scan-sim` |
+| idle power | at most 15% of full load | 12.2% of all power, 10.5% of standard-cell power | `make power-ratios` on R05 and R06 |
+| one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios` on R05 and R06 |
+| line and branch coverage | 90% | 100% and 100% at both levels | `make coverage`, R07 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R07 |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06, and a mutants run on commit `4ddc332` |
 
 ## Closed and open
 
 Closed: the specification and interface, the bit-exact Python model with its
 unit tests and vectors, the RTL of every unit at full size, the self-checking
 testbench (eleven runs, all passing on the RTL and on the synthesized and
-final netlists of both levels), constraints for both modes at both levels, the floorplan, power grid,
-scan insertion and placement of both levels, the clock trees with early SRAM
-clocks, routing of both levels, the engine's GDS and whole sign-off run, a
-four-state run in Icarus, flat timing and gate-level scripts, and CI.
+final netlists of both levels), constraints for both modes at both levels,
+the floorplan, power grid, scan insertion and placement of both levels, the
+clock trees with early SRAM clocks and split leaf nets, routing of both
+levels, a clock and timing ECO stage on the routed database, the engine's
+rebuild and whole sign-off run from a clean clone (R07), a four-state run in
+Icarus, flat timing and gate-level scripts, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
 
+- The top is to be rebuilt on the engine of R07. The views that R06 was built
+  and signed off on had no wire delay (the engine's clock-to-output on
+  `lvl_first` read 447 ps at SS, against 693 ps with the wires), so the top's
+  timing misses of R06 say little about the layout. `make signoff` has
+  therefore not yet run to its end: its top part, the top's sign-off and the
+  project's checks on both final databases come next.
+- The engine misses setup by 0.4 ps on one endpoint and hold by 3.5 ps at FF
+  on two scan paths (R07). The timing ECO of commit `54ce7f0` (threshold
+  voltage swaps, no routing) fixes the setup miss in the flow's estimate and
+  leaves -2.9 ps of hold, because the paths hold only a flop and hold buffers
+  already in RVT.
 - The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
   planned 20,000). Run R01 gives the count by unit.
-- The engine's clock tree misses two bars (R05): the core reset's local
-  register sits 71 ps from the mean arrival at SS (bar 58.8 ps), and 9 clock
-  pins see 71 ps of slew at TT (bar 60 ps). An ECO has not run.
-- Seven mutants of the top's first draw survive, against a bar of four. Each
-  changes no output (reasons in `signoff/pending`), so no test can catch them.
-- The top misses setup on 12 lane inputs (-26.6 ps), hold on engine outputs
-  (-197.4 ps at SS, -123.7 ps at FF) and at the lane output ports, slew on 31
-  pins, and has unlisted constant and unread register bits and a read-data
-  crossing entry that names the wrong register (R06). It was built on views of
-  the globally routed engine to save time, and is to be rebuilt on the final
-  views before these are diagnosed.
-- Flat timing of both levels together (func mode) meets setup but misses
-  hold by 48 ps at SS inside the engines and by 52 ps at FF on the
-  `ctx_data` ports. Flat timing reads the mean clock arrival over every
-  register of the flat netlist, so its port budgets count from a different
-  point than each level's own sign-off.
-- The top's levels check stays open while the engine's run ends SIGNOFF
-  FAIL. The shift-mode sessions of flat timing were stopped by a 15-minute
-  limit on the run before they finished, so shift mode has no flat figure.
-- `make signoff` has not run from a clean checkout. This pass drove the stage
-  targets by hand, with the top's tree built on views of the globally routed
-  engine (`TOP_VIEWS=build/dq_engine/views-grt`). A target that depends on the
-  top's final database rebuilds the top from its tree unless it is given the
-  same `TOP_VIEWS`.
-- Detailed routing took 2 hours 14 minutes on the engine and about 1 hour 45
-  minutes on the top. On the engine the placer left a fifth of the core empty
-  and packed the rest (R05).
+- Seven mutants of the top's first draw survive, against a bar of four. Two
+  are proved equivalent outside sign-off, one is a stored bit that nothing
+  reads, and the rest change only clock-gate enables, which a bench may not
+  reach (reasons in `signoff/pending`).
+- The top's ports have no buffers (`DONT_BUFFER_PORTS`), because a lane pin
+  meets its engine across the 2.16 um margin where no row exists. Moving the
+  engines east by a strip of rows would make room.
+- Detailed routing of the engine still takes 2 hours 14 minutes. Spreading the
+  cells and derating M2 cut the router's violations by a tenth but not its
+  time (R07).
+- No run is recorded with `--record`.
 - Idle power has little margin (12.2% of all power against 15%): the two
   context buffers run on the ungated core clock, and their Liberty charges
   every edge (4.6 mW of the 10.5 mW idle). `make power-ratios` judges both
