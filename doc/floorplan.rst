@@ -177,10 +177,11 @@ driver at its centroid, fed from the driver's own input, so a clock gate's copy
 shares its enable. In run R07 this split 12 nets and the slew fell to 41 ps.
 
 An ECO stage runs on the routed database before fill. It repeats the split for
-any leaf that the later repairs stretched again (placing only the new cells and
-routing only the touched nets), then swaps cells to their faster or slower
-threshold-voltage twins for the last setup and hold misses. The twins share a
-footprint, so the swaps need no routing. Flops are not swapped.
+any leaf that the later repairs stretched again, placing only the new cells and
+routing only the touched nets. Swapping cells to their other threshold-voltage
+twins without routing them again was tried for the last slack misses of R07,
+and it left five nets open at the swapped cells' pins, so timing fixes there
+must route the nets they touch.
 
 Placement and routing
 ---------------------

@@ -248,14 +248,12 @@ $(2)/routed.odb: $(2)/stamps/route
 
 # The ECO reads the routed database and writes the one that fill and GDS start from.
 $(2)/stamps/eco: $(2)/routed.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/eco_timing.tcl flow/leaf_split.tcl) CORNERS=typical
+	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl) CORNERS=typical
 
 $(2)/eco.odb: $(2)/stamps/eco
 	rm -f $$@
 	$$(call orfs_late,$(1),$(4)) CORNERS=typical run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		DQ_ECO_INPUT=$(ROOT)/$(2)/routed.odb DQ_ECO_OUTPUT=$(ROOT)/$$@
-	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
-		DQ_ECO_OUTPUT=$(ROOT)/$$@
 
 $(2)/stamps/final: $(2)/eco.odb $(6) FORCE
 	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))

@@ -86,3 +86,22 @@ The engine's views are now extracted and read back through a SPEF (commit
 they had no wire delay. At SS the clock-tree arc of ``clk_core`` went from
 479.0 ps to 558.7 ps, and the clock-to-output of ``lvl_first`` from 447 ps to
 693 ps. The top of R06 was built and signed off on the old views.
+
+A timing ECO was then tried on the same routed database (commit ``54ce7f0``):
+``repair_timing -setup -sequence vt_swap`` for setup, and a slower twin for
+one cell on each hold path, all without new routing on the belief that the
+twins share their pin shapes. The flow's estimate went from -0.4 ps to +3.7 ps
+of setup and from -4.9 ps to -2.9 ps of hold (one buffer swapped; the other
+paths hold only the launching flop and hold buffers already in RVT). Sign-off
+of that layout met setup and read hold at -1.0 ps, but found five nets open::
+
+    FAIL  lvs          fail opens: 5 of 41638 nets open: u_acs/_0247_ (u_acs/path_cost[11]$_DFF_P_/SI on V1
+                       at 171.369 15.237 um does not reach u_acs/path_cost[13]$_DFF_P_/QN), ...
+    FAIL  parasitics   5 of 41622 loaded nets have no or partial parasitics
+
+Each open sits at a swapped cell's pin, so the twins' pins are not drawn alike
+and a swap needs its nets routed again. Swapping a flop to its RVT twin had
+also read 1.3 ns of setup loss in the flow's own session, which is not
+explained. The swap stage was taken out again (commit after ``54ce7f0``), and
+the figures above stand. The two misses remain for an ECO that routes the nets
+it touches.

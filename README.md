@@ -72,10 +72,10 @@ Open, each listed with its figure in `signoff/pending`:
   therefore not yet run to its end: its top part, the top's sign-off and the
   project's checks on both final databases come next.
 - The engine misses setup by 0.4 ps on one endpoint and hold by 3.5 ps at FF
-  on two scan paths (R07). The timing ECO of commit `54ce7f0` (threshold
-  voltage swaps, no routing) fixes the setup miss in the flow's estimate and
-  leaves -2.9 ps of hold, because the paths hold only a flop and hold buffers
-  already in RVT.
+  on two scan paths (R07). A timing ECO of threshold-voltage swaps without new
+  routing met setup and left -1.0 ps of hold, but opened five nets at the
+  swapped cells' pins (LVS), so it was taken out again. The next ECO must
+  route the nets it touches.
 - The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
   planned 20,000). Run R01 gives the count by unit.
 - Seven mutants of the top's first draw survive, against a bar of four. Two
