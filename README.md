@@ -18,9 +18,10 @@ recorded in `runs/`.
 ## Status
 
 The design is **not signed off**. The engine (`dq_engine`) was rebuilt from a
-clean clone by `make signoff` and its whole `signoff run` ends SIGNOFF FAIL on
-two slack misses of a few ps, with its size over the bar and no recorded run
-as the open items (run R07). The top (`dq_quant`) has not been rebuilt since
+clean clone by the engine part of `make signoff`, then by
+`make signoff-engine` after a fix to the ECO stage, and its whole
+`signoff run` ends SIGNOFF FAIL on two slack misses of a few ps, with its size
+over the bar and no recorded run as the open items (run R07). The top (`dq_quant`) has not been rebuilt since
 run R06, whose build and sign-off used engine views that turned out to carry
 no wire delay. Every miss is listed in `signoff/pending`. The RTL is frozen at
 commit `ae09ac7` (Adularia-DQ quantizer specification). Engine figures come
@@ -59,8 +60,8 @@ testbench (eleven runs, all passing on the RTL and on the synthesized and
 final netlists of both levels), constraints for both modes at both levels,
 the floorplan, power grid, scan insertion and placement of both levels, the
 clock trees with early SRAM clocks and split leaf nets, routing of both
-levels, a clock and timing ECO stage on the routed database, the engine's
-rebuild and whole sign-off run from a clean clone (R07), a four-state run in
+levels, a clock ECO stage on the routed database, the engine's rebuild and
+whole sign-off run from a clean clone (R07), a four-state run in
 Icarus, flat timing and gate-level scripts, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
@@ -120,6 +121,7 @@ changes), `make check-floorplan` and
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
 clean checkout and runs the whole sign-off of each, then the project's own
 checks (`make check-final`, `make flat-timing`, `make scan-sim`,
-`make power-ratios`). It takes about six hours on 8 threads and runs outside
-CI. The engine's sign-off run and the top's build from its clock tree run side
-by side.
+`make power-ratios`). It runs outside CI. On 8 threads the engine takes about
+3 hours 20 minutes to GDS (detailed route 2 hours 14 minutes) and its sign-off
+run 26 minutes (R07); the top's build from its clock tree runs beside that
+sign-off run.
