@@ -8,7 +8,10 @@ in placement and global route, each time after a flow change described below.
 The clone was moved to ``863cc7d`` before the ECO stage ran and to ``2af54d0``
 before the engine's sign-off, both changes outside the stages that had run.
 Every stage skipped on a restart had the same content manifest at the later
-commit. The RTL is that of ``ae09ac7``.
+commit. After the first sign-off found a fault in the ECO stage (below), the
+clone was moved to ``542ab12`` and ``make signoff-engine`` reran the stages
+from the ECO on, with the sign-off run whose figures stand here. The RTL is
+that of ``ae09ac7``.
 
 Three changes went in from R05's reports. The placer's density addon fell
 from 0.2 to 0.05 (target 0.611 against 0.674), and global route derates M2 by
@@ -25,19 +28,19 @@ route put less on M2 and more on M4, without overflow, but detailed route was
 no faster. Its first pass still met 4,167 M2 end-of-line keep-outs, and the
 whole route took 2 hours 14 minutes, as before.
 
-==========================================  ===================  ===================
-figure                                      R05                  R07
-==========================================  ===================  ===================
-placement density target                    0.674                0.611
-leaf clock nets over 50 um, after the tree  4 (not split)        12, all split
-hold buffers, tree stage                    3,580                3,915
-M2 demand at global route                   115,703 (49.2%)      106,024 (57.8%)
-M4 demand at global route                   94,784 (36.8%)       118,357 (45.5%)
-router violations, passes 0 to 3            13,111 to 89         11,680 to 45
-detailed route                              2 h 13 min 48 s      2 h 14 min 42 s
-worst clock-pin slew at TT (ECO stage)      71.2 ps              41.2 ps
-port register furthest from the mean, TT    55.0 ps (reset_n)    38.6 ps
-==========================================  ===================  ===================
+========================================  ====================  ========================
+figure                                    R05                   R07
+========================================  ====================  ========================
+placement density target                  0.674                 0.611
+leaf clock nets over 50 um                4, routed, not split  12 after the tree, split
+hold buffers, tree stage                  3,580                 3,915
+M2 demand at global route                 115,703 (49.2%)       106,024 (57.8%)
+M4 demand at global route                 94,784 (36.8%)        118,357 (45.5%)
+router violations, passes 0 to 3          13,111 to 89          11,680 to 45
+detailed route                            2 h 13 min 48 s       2 h 14 min 42 s
+worst clock-pin slew at TT (ECO stage)    71.2 ps               41.2 ps
+port register furthest from the mean, TT  55.0 ps (reset_n)     38.6 ps
+========================================  ====================  ========================
 
 The ECO stage found no leaf left to split, but it wrote the database that it
 had just extracted, and OpenRCX rewrites the wires it extracts. Net ``_00_``
