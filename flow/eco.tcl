@@ -98,6 +98,9 @@ foreach entry $stretched {
 }
 if { [llength $stretched] == 0 } {
   file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)
+  # file copy keeps the routed database's date, which is older than this
+  # stage's stamp, so make would run the stage again each time
+  file mtime $::env(DQ_ECO_OUTPUT) [clock seconds]
   dq_extract
   dq_clock_report
   exit
