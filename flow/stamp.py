@@ -9,6 +9,7 @@ newer than the stage's result, so a stage reruns on content, never on dates.
 """
 
 import argparse
+import fnmatch
 import hashlib
 import os
 import pathlib
@@ -61,7 +62,7 @@ def main():
     parser.add_argument("--stage", required=True, choices=sorted(EXTRA))
     parser.add_argument("--output", required=True, type=pathlib.Path)
     parser.add_argument("--input", nargs="*", default=[], help="further files of the stage")
-    parser.add_argument("--skip", nargs="*", default=[], help="variables left out")
+    parser.add_argument("--skip", nargs="*", default=[], help="variables left out, as shell patterns")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- make ... for the level")
     args = parser.parse_args()
     command = [word for word in args.command if word != "--"]
@@ -76,7 +77,8 @@ def main():
     everything = print_variables(command, [".VARIABLES"])[".VARIABLES"].split()
     if args.stage != "synth":
         names |= {name for name in everything if name.startswith("DQ_")}
-    names -= IGNORED | set(args.skip)
+    names -= IGNORED
+    names = {name for name in names if not any(fnmatch.fnmatchcase(name, skip) for skip in args.skip)}
 
     values = print_variables(command, sorted(names))
     lines = [f"stage {args.stage}"]

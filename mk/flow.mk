@@ -42,8 +42,14 @@ orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FLOW_HOME) --no-print-director
 
 # $(call stamp,LEVEL,SDC,STAGE,FILES,SKIP) rewrites a stage's manifest when its inputs change.
 # The files that an SDC sources lie beside it and count as inputs too.
-stamp = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) --skip $(5) -- $(call orfs,$(1),$(2))
+stamp = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) --skip $(5) $(level_skip) -- $(call orfs,$(1),$(2))
 sdc_files = $(if $(filter-out synth,$(3)),$(wildcard $(dir $(2))$(1)_*))
+
+# The engine's stages leave out the top's floorplan numbers, and floorplan.mk as a
+# file, whose engine numbers they hold one by one, so that a change to the top's
+# floorplan does not rebuild the engine.
+ENGINE_STAMP_SKIP := DQ_FLOORPLAN DQ_TOP_* DQ_CONTEXT_CHANNEL DQ_TARGET_UTILIZATION DQ_ENGINE_VIEWS
+level_skip = $(if $(filter dq_engine,$(1)),$(foreach name,$(ENGINE_STAMP_SKIP),'$(name)'))
 
 need_sdc = @test -f $(1) || { echo "flow: no SDC at $(1)"; exit 1; }
 
@@ -209,7 +215,7 @@ check-gating-bypassed: $(ENGINE_DIR)/placed.odb $(TOP_DIR)/placed.odb ## the gat
 # timing loses against a level timed alone.
 LATE_ARGS := HOLD_SLACK_MARGIN=8 SETUP_SLACK_MARGIN=5
 
-stamp_late = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) -- $(call orfs_late,$(1),$(2))
+stamp_late = $(PYTHON) flow/stamp.py --stage $(3) --output $@ --input $(4) $(sdc_files) --skip $(level_skip) -- $(call orfs_late,$(1),$(2))
 orfs_late = $(call orfs,$(1),$(2),$(TOP_VIEWS)) $(LATE_ARGS)
 
 # $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS,VIEWS) writes the rules from placement to
