@@ -333,7 +333,7 @@ def engine_lanes(block):
     return lanes
 
 
-def check_top_macros(report, block, halo):
+def check_top_macros(report, block, halo, strip):
     problems = []
     core = box_of(block.getCoreArea())
     lanes = engine_lanes(block)
@@ -345,8 +345,9 @@ def check_top_macros(report, block, halo):
         box = box_of(inst)
         if inst.getOrient() != "R0":
             problems.append(f"engine {lane} is {inst.getOrient()}, not R0")
-        if box[0] != core[0]:
-            problems.append(f"engine {lane} west edge at {microns(block, box[0]):.2f}, not the core's")
+        if box[0] != core[0] + strip:
+            problems.append(f"engine {lane} west edge at {microns(block, box[0]):.2f}, "
+                            f"not {microns(block, strip):.2f} um inside the core")
         if box[1] < previous_top:
             problems.append(f"engine {lane} is not north of engine {lane - 1}")
         previous_top = box[3]
@@ -361,7 +362,7 @@ def check_top_macros(report, block, halo):
             problems.append(f"{inst.getName()} leaves no room for logic at its pins")
         if box[0] < shared_west:
             problems.append(f"{inst.getName()} is not in the shared column")
-    report.rule("dq_quant", "engines R0 stacked from the south on the west edge, buffers R0 in the shared column",
+    report.rule("dq_quant", "engines R0 stacked from the south east of the west strip, buffers R0 in the shared column",
                 problems)
     return lanes
 
@@ -485,6 +486,7 @@ def main():
     dbu = 1000
     halo = round(float(plan["DQ_MACRO_HALO"]) * dbu)
     channel = round(float(plan["DQ_CONTEXT_CHANNEL"]) * dbu)
+    strip = round(float(plan["DQ_TOP_WEST_STRIP"]) * dbu)
 
     report = Report()
     _, engine = load(args.engine)
@@ -497,7 +499,7 @@ def main():
     check_halos(report, "dq_engine", engine, halo)
     check_halos(report, "dq_quant", top, halo)
     check_engine_pins(report, engine)
-    lanes = check_top_macros(report, top, halo)
+    lanes = check_top_macros(report, top, halo, strip)
     check_top_pins(report, top, lanes, channel)
     check_engine_rings(report, engine, halo)
     check_scan(report, "dq_engine", engine, engine_settings["DQ_SCAN_CHAINS"].split(),

@@ -30,6 +30,9 @@ ENGINE_MARGIN_Y = 0.54
 RING_Y = 2.16
 TOP_MARGIN = 2.16
 CONTEXT_CHANNEL = 8.64
+# Rows at the west edge of the top core, west of the engines, for the lane
+# ports' buffers. The engines' row halo takes the east 2.16 um of the strip.
+WEST_STRIP = 4.32
 
 
 def snap_up(value, grid):
@@ -72,7 +75,7 @@ def main():
     engine_width = snap_up(engine_total / UTILIZATION / stripe, GRID_X)
     shared_min = CONTEXT_RAM[0] + 4 * HALO + 2 * GRID_Y
     shared_width = max(snap_up(shared_total / UTILIZATION / core_height, GRID_X), snap_up(shared_min, GRID_X))
-    core_width = engine_width + shared_width
+    core_width = WEST_STRIP + engine_width + shared_width
     utilization = block_total / (core_width * core_height)
 
     # engine interior
@@ -94,6 +97,9 @@ def main():
         raise SystemExit("floorplan: no room west of the ring macros")
 
     # top interior
+    strip_rows = WEST_STRIP - HALO
+    if strip_rows <= 0:
+        raise SystemExit("floorplan: the engines' halo covers the west strip")
     top_die = (0, 0, core_width + 2 * TOP_MARGIN, core_height + 2 * TOP_MARGIN)
     top_core = (TOP_MARGIN, TOP_MARGIN, TOP_MARGIN + core_width, TOP_MARGIN + core_height)
     middle = TOP_MARGIN + core_height / 2
@@ -118,11 +124,12 @@ def main():
         f"DQ_ENGINE_EAST_CHANNEL = {east_channel:.3f}",
         f"DQ_TOP_DIE_AREA = {box(top_die)}",
         f"DQ_TOP_CORE_AREA = {box(top_core)}",
+        f"DQ_TOP_WEST_STRIP = {WEST_STRIP:.3f}",
         f"DQ_CONTEXT_CHANNEL = {CONTEXT_CHANNEL:.3f}",
         f"DQ_TOP_EAST_CHANNEL = {2 * HALO:.3f}",
         f"DQ_TARGET_UTILIZATION = {UTILIZATION:.2f}",
         "export DQ_MACRO_HALO DQ_RING_Y DQ_TRACEBACK_GAP DQ_ENGINE_EAST_CHANNEL",
-        "export DQ_CONTEXT_CHANNEL DQ_TOP_EAST_CHANNEL DQ_TARGET_UTILIZATION",
+        "export DQ_CONTEXT_CHANNEL DQ_TOP_EAST_CHANNEL DQ_TOP_WEST_STRIP DQ_TARGET_UTILIZATION",
     ]
     args.output.write_text("\n".join(lines) + "\n")
 
@@ -136,6 +143,7 @@ def main():
     print(f"stripe height                     {stripe:9.2f} um (at least {stripe_min:.2f})")
     print(f"engine width                      {engine_width:9.2f} um")
     print(f"shared column width               {shared_width:9.2f} um (at least {shared_min:.2f})")
+    print(f"west strip                        {WEST_STRIP:9.2f} um ({strip_rows:.2f} um of rows)")
     print(f"core                   {core_width:9.2f} x {core_height:.2f} um, aspect {core_width / core_height:.2f}")
     print(f"utilization                       {utilization:9.1%}")
     print(f"engine free-area utilization      {free_utilization:9.1%}")

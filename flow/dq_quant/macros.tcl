@@ -1,6 +1,7 @@
-# Engines as stripes on the west, engine 0 at the south, each flush with the
-# core's west edge. Context buffers at the east of the shared column, pins west
-# to the converter, on either side of a channel at mid-height for the ctx_* pins.
+# Engines as stripes on the west, engine 0 at the south, each east of the
+# strip of rows that holds the lane ports' buffers. Context buffers at the east
+# of the shared column, pins west to the converter, on either side of a channel
+# at mid-height for the ctx_* pins.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,10 +39,11 @@ set engines [instances_of $block dq_engine]
 if { [llength $engines] != 4 } {
   utl::error FLW 951 "expected four engines, found [llength $engines]"
 }
+set engine_west [expr { $core_west + $::env(DQ_TOP_WEST_STRIP) }]
 foreach inst $engines {
   set height [expr { [[$inst getMaster] getHeight] / double($dbu) }]
   set y [expr { $core_south + [engine_lane $inst] * $height }]
-  place_macro -macro_name [$inst getName] -location [list $core_west $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $engine_west $y] -orientation R0
   $inst setPlacementStatus LOCKED
 }
 
