@@ -367,6 +367,30 @@ def check_top_macros(report, block, halo, strip):
     return lanes
 
 
+def check_top_port_buffers(report, block, strip, halo):
+    core = box_of(block.getCoreArea())
+    rows_east = core[0] + strip - halo
+    problems = []
+    buffered = 0
+    for bterm in signal_bterms(block):
+        if not bterm.getName().startswith("coef_"):
+            continue
+        net = bterm.getNet()
+        pins = list(net.getITerms()) if net else []
+        masters = [pin.getInst().getMaster().getName() for pin in pins]
+        if len(pins) != 1 or not masters[0].startswith(("BUF", "HB")):
+            problems.append(f"{bterm.getName()} meets {', '.join(masters) or 'nothing'}, not one buffer")
+            continue
+        box = box_of(pins[0].getInst())
+        if box[0] < core[0] or box[2] > rows_east:
+            problems.append(f"{bterm.getName()} has its buffer {pins[0].getInst().getName()} "
+                            f"at x = {microns(block, box[0]):.2f}, outside the west strip")
+            continue
+        buffered += 1
+    report.rule("dq_quant", f"coef_* ports buffered in the {microns(block, strip):.2f} um west strip", problems,
+                f"{buffered} buffers")
+
+
 def check_top_pins(report, block, lanes, channel):
     problems = []
     core = box_of(block.getCoreArea())
@@ -500,6 +524,7 @@ def main():
     check_halos(report, "dq_quant", top, halo)
     check_engine_pins(report, engine)
     lanes = check_top_macros(report, top, halo, strip)
+    check_top_port_buffers(report, top, strip, halo)
     check_top_pins(report, top, lanes, channel)
     check_engine_rings(report, engine, halo)
     check_scan(report, "dq_engine", engine, engine_settings["DQ_SCAN_CHAINS"].split(),

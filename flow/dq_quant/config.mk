@@ -21,11 +21,12 @@ export DIE_AREA = $(DQ_TOP_DIE_AREA)
 export CORE_AREA = $(DQ_TOP_CORE_AREA)
 export MAX_ROUTING_LAYER = M7
 
-# Lane pins meet the engines' pins across the margin, where no row can take a buffer.
-export DONT_BUFFER_PORTS = 1
-
 # two chains of clk_core flops and one of clk_cfg flops, pins on the south edge
 export DQ_SCAN_CHAINS = clk_core:16 clk_core:17 clk_cfg:18
 export DQ_SCAN_PIN_SIDE = south
 # clock of each input port, first match, for telling crossings
 export DQ_PORT_CLOCKS = cfg_*:clk_cfg *:clk_core
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/place_pre.tcl
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/resize_pre.tcl
