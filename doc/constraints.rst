@@ -72,15 +72,16 @@ shared part                 out    600 ps  route to the top flop and its setup
 ``scan_in``, ``scan_out``   both   550 ps  like the west lane
 ==========================  =====  ======  ==========================================
 
-The lane pins connect straight to top pins. The engine's west edge meets the
-core's west edge, so a west lane pays only for the top's port buffer, a short
-route and the offset between the top's mean clock arrival and the engine's
-registers. We give that 80 ps, so the engine keeps
-1176 - 550 - 35 = 591 ps from its pin to the skid register and its clock-gate
-enable. A level leaves the engine's east edge and crosses the shared column to
-the top's east edge, which costs a repeated route and the port buffer. We give
-that 120 ps, so the engine keeps 1176 - 650 - 35 = 491 ps from the east port
-register's clock pin to its own pin.
+The lane pins connect to top pins through one port buffer each. The engine's
+west edge is 4.32 um inside the core, behind the strip of rows that holds those
+buffers, so a west lane pays only for the buffer, a short route and the offset
+between the top's mean clock arrival and the engine's registers. We give that
+80 ps, so the engine keeps 1176 - 550 - 35 = 591 ps from its pin to the skid
+register and its clock-gate enable. A level leaves the engine's east edge and
+crosses the shared column to the top's east edge, which costs a repeated route
+and the port buffer. We give that 120 ps, so the engine keeps
+1176 - 650 - 35 = 491 ps from the east port register's clock pin to its own
+pin.
 
 Every signal between the shared part and an engine has a flop on each side
 (Adularia-DQ interface specification, Engine boundary). The farthest engine is

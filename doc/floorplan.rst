@@ -3,10 +3,11 @@ Floorplan
 
 The quantizer is one rectangle, long side east-west, at 1.6:1. The four engines
 are hardened once as ``dq_engine`` and placed as horizontal stripes on the west,
-engine 0 at the south. Each stripe's west edge meets the core's west edge, so a
-lane's ``coef_*`` pins face the engine's own lane pins across the core margin.
-The shared column on the east holds the two context buffers, the converter and
-the configuration logic, and every engine talks to it across its own east edge.
+engine 0 at the south. A narrow strip of rows runs along the core's west edge,
+west of the stripes, and holds the buffers of the lanes' ``coef_*`` pins, which
+face the engine's own lane pins. The shared column on the east holds the two
+context buffers, the converter and the configuration logic, and every engine
+talks to it across its own east edge.
 
 Inside an engine, data flows west to east: lane input, candidates, rate table
 and lambda products, add-compare-select, then the traceback between its two ring
@@ -42,7 +43,7 @@ At 53% the core needs 46,354 um2. A 1.6:1 rectangle of that area is 170.2 um
 tall, so a stripe is a quarter of that, rounded to 2.16 um (eight rows, and a
 whole number of M4 tracks). The engine's width follows from its own area at
 53% over the stripe, and the shared column's width from the shared area over
-the full height.
+the full height. The west strip for the port buffers comes on top of both.
 
 ==========================  ====================  =========================
 figure                      value                 rule
@@ -50,15 +51,16 @@ figure                      value                 rule
 stripe (engine) height      43.20 um              at least 33.94 um
 engine width                235.87 um             multiple of 0.432 um
 shared column width         32.83 um              at least 29.68 um
-top core                    268.70 x 172.80 um    aspect 1.55
-top die                     273.02 x 177.12 um    2.16 um margin
-utilization                 52.9%                 53% target, 3 points either way
+west strip                  4.32 um               2.16 um of rows and the halo
+top core                    273.02 x 172.80 um    aspect 1.58
+top die                     277.34 x 177.12 um    2.16 um margin
+utilization                 52.1%                 53% target, 3 points either way
 ==========================  ====================  =========================
 
 The smallest stripe holds a ring macro (28 um) at 2.16 um, its 2.16 um halo, a
 few rows above it and the core margin. The smallest shared column holds a
 context buffer (16.72 um) with halos on both sides and some logic at its pins.
-The aspect comes out at 1.55 rather than 1.6 because the stripe height is
+The aspect comes out at 1.58 rather than 1.6 because the stripe height is
 rounded to 2.16 um.
 
 Engine
@@ -86,10 +88,10 @@ and scan included, is on the east edge. Signals route on M2 to M6.
 Top
 ---
 
-The engines are stacked from the south at the core's west edge, in lane order,
-without gaps. The context buffers sit in R0 at the east side of the shared
-column, 4.32 um from the core's east edge, with their pins west toward the
-converter. Buffer 0 is below and buffer 1 above an 8.64 um channel at
+The engines are stacked from the south in lane order, without gaps, 4.32 um east
+of the core's west edge. The context buffers sit in R0 at the east side of the
+shared column, 4.32 um from the core's east edge, with their pins west toward
+the converter. Buffer 0 is below and buffer 1 above an 8.64 um channel at
 mid-height, which carries the ``ctx_*`` pins in. Signals route on M2 to M7, and
 only M7 crosses an engine.
 
@@ -103,9 +105,15 @@ pins                   edge    place
 clocks, resets, scan   south   west half of the shared column
 =====================  ======  ==============================================
 
-The top's ports are not buffered. A lane pin meets its engine's pin across the
-2.16 um margin, where no row could take a buffer, and the lane outputs cross the
-shared column on straight wires.
+Every signal port of the top has a buffer at its pin, except the two clocks,
+whose trees start there, and the ports that never switch (``cfg_wdata[31:16]``
+and the constant ``cfg_rdata`` bits). A lane pin on the west edge would
+otherwise meet its engine's pin across the 2.16 um margin, which has no rows, so
+the top core begins with a strip 4.32 um wide west of the engines. The engines'
+2.16 um halo takes the east half of the strip, and the 2.16 um of rows left (40
+sites) hold the buffers of the 168 lane pins on the west edge, 42 beside each
+stripe. The ``lvl_*`` buffers are placed in the shared column near the east
+edge.
 
 Macros and halos
 ----------------
@@ -131,13 +139,14 @@ top      M6, M7    0.544                   core ring in the margin, 0.2 um
                                            outside the core
 =======  ========  ==========  ==========  =====================================
 
-At the top, the M5 and M6 straps stay in the shared column, because the engines
-block M1 to M6. The straps over the engines are joined through the engines' own
-pins, and those of the shared column through its M6 straps, but no strap belongs
-to both. The core ring joins the two, so each supply net is one grid within the
-block and does not wait for the chip's M8. Vias between M6 and M7 use a cut
-pitch of 0.078 um, since the kit's generated pitch breaks the V6 spacing of the
-sign-off deck. M8 and M9 are left to the chip.
+At the top, the M5 and M6 straps stay in the shared column and the west strip,
+because the engines block M1 to M6. The straps over the engines are joined
+through the engines' own pins, and those of the shared column through its M6
+straps, but no strap belongs to both. The core ring joins the two, so each
+supply net is one grid within the block and does not wait for the chip's M8.
+Vias between M6 and M7 use a cut pitch of 0.078 um, since the kit's generated
+pitch breaks the V6 spacing of the sign-off deck. M8 and M9 are left to the
+chip.
 
 The 3% static drop of the requirements is shared between the levels, 1.5% for
 the engine from its M6 pins down and 1.5% for the top from its M7 straps to the
@@ -194,6 +203,16 @@ platform's 0.25 on every layer) so that horizontal wiring moves up to M4 and
 M6. The placer keeps the platform's derating. In run R07 the router's
 violations fell by about a tenth, but detailed routing still took 2 hours 14
 minutes, most of it on M2 end-of-line keep-outs in its first pass.
+
+At the top, the west strip is a partial placement blockage at 10% density
+during global placement. Without it the placer spilled the shared column's
+overflow into the strip, about 30 configuration flops and the core reset
+synchronizer among them, a whole engine away from their loads. Only the port
+buffers, which their pins pull west, fit under the 10%. The legalizer takes a
+partial blockage as hard, so the flow removes it before the repair that
+follows global placement. The resizer does not buffer an input that the SDC
+holds by case analysis, and at the same point the flow buffers ``scan_en`` at
+its pin. The case analysis stays on the port and holds the buffered net too.
 
 Scan
 ----
