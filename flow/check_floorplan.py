@@ -464,7 +464,7 @@ def check_slvt(report, level, block):
 
 def break_copies(engine_path, top_path, folder):
     """Copies with a mirrored ring macro and a broken chain in the engine, and
-    mirrored context buffers in the top."""
+    mirrored context buffers and a lane buffer outside the west strip in the top."""
     folder.mkdir(parents=True, exist_ok=True)
     db, block = load(engine_path)
     for inst in block.getInsts():
@@ -481,6 +481,12 @@ def break_copies(engine_path, top_path, folder):
         if inst.getMaster().getName() == "fakeram_256x64":
             inst.setPlacementStatus("PLACED")
             inst.setOrient("MY")
+
+    # one lane buffer out of the west strip
+    bterm = next(b for b in signal_bterms(block) if b.getName().startswith("coef_") and b.getNet())
+    buffer = next(iter(bterm.getNet().getITerms())).getInst()
+    x, y = buffer.getLocation()
+    buffer.setLocation(x + 20 * block.getDbUnitsPerMicron(), y)
     broken_top = folder / "dq_quant.odb"
     odb.write_db(db, str(broken_top))
     return broken_engine, broken_top
