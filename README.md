@@ -50,7 +50,7 @@ commit `3dc04c0`), unless a row names another source.
 | one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios` on R05 and R06 |
 | line and branch coverage | 90% | 100% and 100% at both levels | `make coverage`, R07 |
 | mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R07 |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06, and a mutants run on commit `4ddc332` |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06, and a mutants run on commit `05b1b98` |
 
 ## Closed and open
 
@@ -79,10 +79,13 @@ Open, each listed with its figure in `signoff/pending`:
   route the nets it touches.
 - The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
   planned 20,000). Run R01 gives the count by unit.
-- Seven mutants of the top's first draw survive, against a bar of four. Two
-  are proved equivalent outside sign-off, one is a stored bit that nothing
-  reads, and the rest change only clock-gate enables, which a bench may not
-  reach (reasons in `signoff/pending`).
+- Seven mutants of the top's first draw survive, against a bar of four. None
+  of them changes an output. Two force carry-save bits below the bits that a
+  branch cost drops, one inverts a context-RAM bit that the converter never
+  reads, and four let registers behind clock gates load, or miss a load, in
+  cycles where nothing reads them. No test can catch them, and sign-off's
+  prover reaches its time limit on the top before it decides them (reasons in
+  `signoff/pending`).
 - The top's ports have no buffers (`DONT_BUFFER_PORTS`), because a lane pin
   meets its engine across the 2.16 um margin where no row exists. Moving the
   engines east by a strip of rows would make room.
