@@ -107,3 +107,14 @@ something has a record in this folder.
      - 0
      - 5,650 (62% of the core)
      - r07_engine_release.rst
+   * - R09
+     - dq_engine
+     - 05b1b98, flat synthesis as a trial
+     - detailed placement
+     - -82.7 (flat), -180.6 (carry-save kept)
+     - not read
+     - not run
+     - not run
+     - not run
+     - 4,079 synthesized (flat, 28,959 cells)
+     - r09_engine_flat_synthesis.rst
