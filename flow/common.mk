@@ -67,5 +67,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # ECO on the routed database: leaf clock nets wider than this (um) are split
 export ECO_LEAF_SPAN = 50
 
+# Timing ECO after it, on the routed parasitics (ps). It leaves 5 ps because the
+# repair does not see the parasitics of the nets that it adds.
+export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 5
+
 # global route: M2 derated harder than the platform does (reasons in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl

@@ -221,11 +221,12 @@ orfs_late = $(call orfs,$(1),$(2),$(TOP_VIEWS)) $(LATE_ARGS)
 # $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS,VIEWS) writes the rules from placement to
 # GDS, with the GDS and the final views of the level's hardened blocks.
 define later_stages
-.PHONY: cts-$(5) grt-$(5) route-$(5) eco-$(5) final-$(5)
+.PHONY: cts-$(5) grt-$(5) route-$(5) eco-$(5) eco-timing-$(5) final-$(5)
 cts-$(5): $(2)/cts.odb ## clock tree of $(1), with repair on the built tree
 grt-$(5): $(2)/grt.odb ## global route of $(1), with repair on its parasitics
 route-$(5): $(2)/routed.odb ## detailed route of $(1)
 eco-$(5): $(2)/eco.odb ## clock ECO on the routed $(1)
+eco-timing-$(5): $(2)/timed.odb ## timing ECO on the clock ECO's database of $(1)
 final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
 
 $(2)/stamps/cts: $(2)/placed.odb $(7) FORCE
@@ -260,6 +261,17 @@ $(2)/eco.odb: $(2)/stamps/eco
 	rm -f $$@
 	$$(call orfs_late,$(1),$(4)) CORNERS=typical run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		DQ_ECO_INPUT=$(ROOT)/$(2)/routed.odb DQ_ECO_OUTPUT=$(ROOT)/$$@
+
+# Hold buffers and setup repair on the clock ECO's extraction, with only the nets
+# that they touch routed again. Not yet in the chain to GDS: its detailed route
+# did not converge (run R10).
+$(2)/stamps/eco_timing: $(2)/eco.odb FORCE
+	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl)
+
+$(2)/timed.odb: $(2)/stamps/eco_timing
+	rm -f $$@
+	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
+		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_OUTPUT=$(ROOT)/$$@
 
 $(2)/stamps/final: $(2)/eco.odb $(6) FORCE
 	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
