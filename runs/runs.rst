@@ -5,6 +5,12 @@ One row per run that reached a stage. Slack is at the slow corner (SS) in the
 ``func`` mode, in ps, and hold at the fast corner (FF). Each run that decided
 something has a record in this folder.
 
+``signoff.csv`` holds the main figures of the recorded sign-off runs, against
+which every later run is compared within 2%. It is written by
+``signoff run --record`` and never by hand. The engine's rows come from a
+whole run on R08's final database in the working copy (SIGNOFF FAIL only on
+the stale pending row of the record itself, 25 checks passed).
+
 .. list-table::
    :header-rows: 1
 
@@ -107,6 +113,28 @@ something has a record in this folder.
      - 0
      - 5,650 (62% of the core)
      - r07_engine_release.rst
+   * - R08
+     - dq_engine
+     - 05b1b98; make signoff on a clean clone, 12 threads
+     - GDS, whole sign-off run, recorded
+     - -0.4
+     - -0.4
+     - -3.5
+     - 0
+     - 0
+     - 5,650 (62% of the core)
+     - r08_release.rst
+   * - R08
+     - dq_quant
+     - 05b1b98; make signoff on a clean clone, 12 threads
+     - GDS, whole sign-off run
+     - +7.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 43,971 (engines as macros)
+     - r08_release.rst
    * - R09
      - dq_engine
      - 05b1b98, flat synthesis as a trial
@@ -118,3 +146,14 @@ something has a record in this folder.
      - not run
      - 4,079 synthesized (flat, 28,959 cells)
      - r09_engine_flat_synthesis.rst
+   * - R10
+     - dq_engine
+     - 6b36f47 (timing ECO on R08's database)
+     - ECO detailed route, stopped in its third pass
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 542 after two passes
+     - 4 buffers added, 3 cells swapped
+     - r10_engine_timing_eco.rst

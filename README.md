@@ -17,40 +17,45 @@ recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The engine (`dq_engine`) was rebuilt from a
-clean clone by the engine part of `make signoff`, then by
-`make signoff-engine` after a fix to the ECO stage, and its whole
-`signoff run` ends SIGNOFF FAIL on two slack misses of a few ps, with its size
-over the bar and no recorded run as the open items (run R07). The top (`dq_quant`) has not been rebuilt since
-run R06, whose build and sign-off used engine views that turned out to carry
-no wire delay. Every miss is listed in `signoff/pending`. The RTL is frozen at
-commit `ae09ac7` (Adularia-DQ quantizer specification). Engine figures come
-from run R07 (flow of commit `542ab12`), top figures from run R06 (flow of
-commit `3dc04c0`), unless a row names another source.
+The design is **not signed off**. Run R08 is `make signoff` on a clean clone of
+commit `05b1b98`, both levels from RTL to GDS, their whole sign-off runs and
+the project's own checks. The engine (`dq_engine`) came out exactly as in R07
+and ends SIGNOFF OPEN on its size and on two slack misses of a few ps. Its
+figures are recorded in `runs/signoff.csv`. The top (`dq_quant`), built for
+the first time on engine views with wire delay, meets setup and hold in both
+modes at every corner. It ends SIGNOFF FAIL only on four pending rows that
+R08 itself cleared, and with those rows gone its open items are port buffers,
+the slew of one bus, the mutants of its draw, the engine below it and its
+record. Every miss is listed in `signoff/pending`. The RTL is frozen at commit
+`ae09ac7` (Adularia-DQ quantizer specification). The figures below come from
+R08 (flow of `05b1b98`) unless a row names another source. The top's port
+buffers and the timing ECO stage landed after R08 and have not been through a
+whole run.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine -0.4 ps on one endpoint; top -26.6 ps on 12 lane inputs | R07, R06 |
-| hold | 0 at every corner | engine -3.5 ps at FF on two scan paths, +16.4 ps at SS; top -197.4 ps at SS, -123.7 ps at FF | R07, R06 |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine -0.4 ps on one endpoint; top +7.7 ps (`coef_ctx[1]` to `u_engine1`) | R08 |
+| hold | 0 at every corner | engine -3.5 ps at FF on two scan paths, +16.4 ps at SS; top +6.2 ps at FF, +18.4 ps at SS | R08 |
 | throughput | at least 3.4 G coefficients/s | 3.4014 | bench `test=workload` |
 | sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (41,689 placed) | R01, R07 |
-| shared part size | 16,000 cells planned | 12,233 cells (commit `b51cdec`) | `make synth-top` |
-| utilization | 53% planned for the block | engine 62% final; block 60.4% with the R05 engine | R07, `make check-final` on R05 and R06 |
-| SLVT share | at most 35% of cells | 26.1% (engine), 10.9% (top), final | `make check-final` on R05 and R06 |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | CI `check-gating`, placed databases |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R07 |
-| engine power, workload | | 15.4 mW at TT (8.4 mW in the ring macros) | R07 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top passes | R07, R06 |
-| DRC, LVS | clean | clean at both levels (engine all 258 rules; top 101 of 504 windows) | R07, R06 |
-| flat timing, both modes | 0 at SS and FF | setup +14.1 ps at SS; hold -48.3 ps at SS, -51.7 ps at FF (`scan_in[16]`, `ctx_data`) | `make flat-timing` on R05 and R06 |
-| scan chains | shift through every chain | engine: 4 chains of 1,179 to 1,180 flops pass (R07); top: 19 chains pass (R06) | `make scan-sim` |
-| idle power | at most 15% of full load | 12.2% of all power, 10.5% of standard-cell power | `make power-ratios` on R05 and R06 |
-| one engine busy | at most 40% of full load | 33.1% of all power, 30.8% of standard-cell power | `make power-ratios` on R05 and R06 |
-| line and branch coverage | 90% | 100% and 100% at both levels | `make coverage`, R07 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R07 |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R06, and a mutants run on commit `05b1b98` |
+| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (41,689 placed); flat synthesis gives 28,959 but loses 107 ps | R08, R09 |
+| shared part size | 16,000 cells planned | 11,227 logic cells (12,481 in all) | R08 |
+| utilization | 53% planned for the block | engine 62.3% final; block 60.1% final | R08, `make check-final` |
+| SLVT share | at most 35% of cells | 26.4% (engine), 11.1% (top), final | R08, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R08, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R08 |
+| top clock | the same bars | latency 800.9 ps at SS, skew 108.4 ps, slew 52.2 ps, port skew 40.7 ps | R08 |
+| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 72.0 mW | R08 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top 1.18% | R08 |
+| DRC, LVS | clean | clean at both levels | R08 |
+| flat timing, both modes | 0 at SS and FF | setup -0.39 ps at SS (the engine's own path, in each copy); hold -41.6 ps at SS, -42.0 ps at FF (top inputs, worst `scan_in[16]` into `u_config`, then `ctx_data` into `u_context.write_word`) | R08, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass (16 of 1,179 to 1,180 flops in the engines, 3 in the top) | R08, `make scan-sim` |
+| idle power | at most 15% of full load | 10.2% of standard-cell power, 12.0% of all power (4.49 mW of 43.96 mW in cells) | R08, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.6% of standard-cell power, 33.0% of all power | R08, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R08 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R08 |
+| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R08 |
 
 ## Closed and open
 
@@ -60,43 +65,50 @@ testbench (eleven runs, all passing on the RTL and on the synthesized and
 final netlists of both levels), constraints for both modes at both levels,
 the floorplan, power grid, scan insertion and placement of both levels, the
 clock trees with early SRAM clocks and split leaf nets, routing of both
-levels, a clock ECO stage on the routed database, the engine's rebuild and
-whole sign-off run from a clean clone (R07), a four-state run in
-Icarus, flat timing and gate-level scripts, and CI.
+levels, a clock ECO stage on the routed database, `make signoff` from a clean
+clone through both levels, their sign-off runs and the project's checks (R08),
+the engine's recorded run, the top's timing on real engine views, a
+four-state run in Icarus, flat timing and gate-level scripts, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
 
-- The top is to be rebuilt on the engine of R07. The views that R06 was built
-  and signed off on had no wire delay (the engine's clock-to-output on
-  `lvl_first` read 447 ps at SS, against 693 ps with the wires), so the top's
-  timing misses of R06 say little about the layout. `make signoff` has
-  therefore not yet run to its end: its top part, the top's sign-off and the
-  project's checks on both final databases come next.
 - The engine misses setup by 0.4 ps on one endpoint and hold by 3.5 ps at FF
-  on two scan paths (R07). A timing ECO of threshold-voltage swaps without new
-  routing met setup and left -1.0 ps of hold, but opened five nets at the
-  swapped cells' pins (LVS), so it was taken out again. The next ECO must
-  route the nets it touches.
+  on two scan paths (R07, R08). The timing ECO stage (`make eco-timing-engine`)
+  fixes them with four hold buffers and three threshold-voltage swaps, but its
+  detailed route of the 14 touched nets visited the whole block and still had
+  542 spacing violations after two passes of about an hour each on 3 threads,
+  so it was stopped and is not in the chain to GDS (R10).
 - The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
-  planned 20,000). Run R01 gives the count by unit.
-- Seven mutants of the top's first draw survive, against a bar of four. None
-  of them changes an output. Two force carry-save bits below the bits that a
-  branch cost drops, one inverts a context-RAM bit that the converter never
-  reads, and four let registers behind clock gates load, or miss a load, in
-  cycles where nothing reads them. No test can catch them, and sign-off's
-  prover reaches its time limit on the top before it decides them (reasons in
-  `signoff/pending`).
-- The top's ports have no buffers (`DONT_BUFFER_PORTS`), because a lane pin
-  meets its engine across the 2.16 um margin where no row exists. Moving the
-  engines east by a strip of rows would make room.
-- Detailed routing of the engine still takes 2 hours 14 minutes. Spreading the
-  cells and derating M2 cut the router's violations by a tenth but not its
-  time (R07).
-- No run is recorded with `--record`.
-- Idle power has little margin (12.2% of all power against 15%): the two
-  context buffers run on the ungated core clock, and their Liberty charges
-  every edge (4.6 mW of the 10.5 mW idle). `make power-ratios` judges both
-  standard-cell and total power.
+  planned 20,000). Flat synthesis gives 28,959 cells, under the bar, but
+  places 107 ps worse, because the final adders lose their parallel-prefix
+  form. The hierarchy stays for now (R09).
+- The top's ports had no buffers in R08 (243 ports, `DONT_BUFFER_PORTS`). A
+  strip of rows 4.32 um wide west of the engines now takes the lane buffers,
+  and every signal port that switches is buffered at placement (commits `70aa900` to
+  `7c8d0ab`). It has been checked at placement, with `make check-floorplan` and
+  an early sign-off run, but not yet routed or signed off.
+- Eleven pins of the top exceed 320 ps of slew at SS, worst 388.2 ps. The worst
+  of them drive the `tbl_data` bus, which runs from the shared part to all four
+  engines (R08).
+- Flat timing misses hold by about 42 ps on top input ports (`scan_in[16]`
+  into `u_config`, `ctx_data` into `u_context.write_word`), and setup by the
+  engine's own 0.4 ps (R08).
+- Seven mutants of the top's draw survive, against a bar of four. None of them
+  changes an output, as traced through the RTL and checked by a side-by-side
+  simulation, which is not a proof. Two force carry-save bits below the bits
+  that a branch cost drops, one inverts a context-RAM bit that the converter
+  never reads, and four let registers behind clock gates load, or miss a load,
+  in cycles where nothing reads them. No test can catch them, and sign-off's
+  prover reaches its time limit on each, at patience 3 and again at 20
+  (reasons in `signoff/pending`).
+- The top's figures are not recorded, since its port buffers come next.
+- Detailed routing is the longest stage: 1 hour 19 minutes for the engine and
+  1 hour 3 minutes for the top on 12 threads (R08), against 2 hours 14 minutes
+  for the engine on 8 (R07).
+- Idle power has a margin of a few points (12.0% of all power against 15%):
+  the two context buffers run on the ungated core clock, and their Liberty
+  charges every edge. `make power-ratios` judges both standard-cell and total
+  power.
 
 ## Tools
 
@@ -124,7 +136,9 @@ changes), `make check-floorplan` and
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
 clean checkout and runs the whole sign-off of each, then the project's own
 checks (`make check-final`, `make flat-timing`, `make scan-sim`,
-`make power-ratios`). It runs outside CI. On 8 threads the engine takes about
-3 hours 20 minutes to GDS (detailed route 2 hours 14 minutes) and its sign-off
-run 26 minutes (R07); the top's build from its clock tree runs beside that
-sign-off run.
+`make power-ratios`). It runs outside CI. With `THREADS=12 SIGNOFF_JOBS=6`
+the whole of it took 4 hours 33 minutes (R08): the engine 2 hours 12
+minutes to GDS, the top's clock tree, routes and GDS 1 hour 15 minutes after
+that, beside the engine's sign-off run, then the top's sign-off run about 35
+minutes and the project's checks. `make eco-timing-engine` runs the timing ECO
+on the engine's clock-ECO database, outside the chain to GDS (R10).
