@@ -9,14 +9,14 @@ interface specification, Ports, and the locked sign-off limits). This page
 derives what the specification leaves to us: the engine's own port budgets,
 the scan pins and the exceptions.
 
-============  =====================  ==========================  =========================
-level         mode                   SDC                         shared part
-============  =====================  ==========================  =========================
-``dq_quant``  ``func``               ``dq_quant_func.sdc``       ``dq_quant_common.tcl``
-``dq_quant``  ``shift``              ``dq_quant_shift.sdc``      ``dq_quant_common.tcl``
-``dq_engine`` ``func``               ``dq_engine_func.sdc``      ``dq_engine_common.tcl``
-``dq_engine`` ``shift``              ``dq_engine_shift.sdc``     ``dq_engine_common.tcl``
-============  =====================  ==========================  =========================
+=============  =========  ==========================  =========================
+level          mode       SDC                         shared part
+=============  =========  ==========================  =========================
+``dq_quant``   ``func``   ``dq_quant_func.sdc``       ``dq_quant_common.tcl``
+``dq_quant``   ``shift``  ``dq_quant_shift.sdc``      ``dq_quant_common.tcl``
+``dq_engine``  ``func``   ``dq_engine_func.sdc``      ``dq_engine_common.tcl``
+``dq_engine``  ``shift``  ``dq_engine_shift.sdc``     ``dq_engine_common.tcl``
+=============  =========  ==========================  =========================
 
 Clocks
 ------

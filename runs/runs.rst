@@ -157,3 +157,14 @@ the stale pending row of the record itself, 25 checks passed).
      - 542 after two passes
      - 4 buffers added, 3 cells swapped
      - r10_engine_timing_eco.rst
+   * - R11
+     - dq_quant
+     - 60c8441 (port buffers), on R08's engine
+     - global route; cut off in detailed route
+     - -25.3 (flow's estimate)
+     - -234.4 (flow's estimate)
+     - 0 violations (flow's estimate)
+     - 0
+     - not reached
+     - not read
+     - r11_top_port_buffers.rst

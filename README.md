@@ -86,7 +86,10 @@ Open, each listed with its figure in `signoff/pending`:
   strip of rows 4.32 um wide west of the engines now takes the lane buffers,
   and every signal port that switches is buffered at placement (commits `70aa900` to
   `7c8d0ab`). It has been checked at placement, with `make check-floorplan` and
-  an early sign-off run, but not yet routed or signed off.
+  an early sign-off run, and taken to global route (R11), where the lane
+  inputs pay for the buffer: the flow's estimate of setup went from -10.5 ps
+  to -25.3 ps on `coef_ctx` into the engines. The lane budget between the
+  levels is to be set again before the top is routed and signed off.
 - Eleven pins of the top exceed 320 ps of slew at SS, worst 388.2 ps. The worst
   of them drive the `tbl_data` bus, which runs from the shared part to all four
   engines (R08).
