@@ -189,27 +189,27 @@ the engine's pins. The engine's ``rst_core_n`` comes from the first plain flop
 of the top's core reset synchronizer, is synchronous to ``clk_core``, and is
 registered once inside the engine before any use.
 
-==================  ===  =====  =============================================================================
-engine port         dir  width  meaning
-==================  ===  =====  =============================================================================
-``cfg_enable``      in   1      engine enable (``CTRL``)
-``cfg_scale_we``    in   1      one-cycle pulse: write ``cfg_scale_data`` to scale entry ``cfg_scale_index``
-``cfg_scale_index`` in   3      scale entry, 0 to 5
-``cfg_scale_data``  in   16     scale value
-``lam_req``         out  1      a block's first word is in the port register; ``lam_qp`` is its QP
-``lam_qp``          out  6      QP of that block
-``lam_data``        in   16     ``LAMBDA[lam_qp]``, two cycles after ``lam_req``
-``tbl_we``          in   1      one-cycle pulse: write ``tbl_data`` to rate-table row ``tbl_row``
-``tbl_row``         in   7      row, 0 to ``2C - 1``
-``tbl_data``        in   64     row contents
-``pass_req``        out  1      a first word waits for a pass of buffer ``pass_req_buf``, and no coefficient is in the port register or in cycles 1 to 4, where the rate table is read
-``pass_req_buf``    out  1      buffer asked for
-``pass_done``       in   1      one-cycle pulse: the pass for ``pass_buf`` that this engine took has ended
-``pass_buf``        in   1      buffer of the pass
-``ctx_loading``     in   2      buffer 1 and 0 loading, as seen by the shared part
-``ctx_load_start``  in   2      one-cycle pulse: the first word of a load into buffer 1 or 0 was accepted
-``proto_error``     out  1      one-cycle pulse: the lane made a protocol error
-==================  ===  =====  =============================================================================
+===================  ===  =====  =============================================================================
+engine port          dir  width  meaning
+===================  ===  =====  =============================================================================
+``cfg_enable``       in   1      engine enable (``CTRL``)
+``cfg_scale_we``     in   1      one-cycle pulse: write ``cfg_scale_data`` to scale entry ``cfg_scale_index``
+``cfg_scale_index``  in   3      scale entry, 0 to 5
+``cfg_scale_data``   in   16     scale value
+``lam_req``          out  1      a block's first word is in the port register; ``lam_qp`` is its QP
+``lam_qp``           out  6      QP of that block
+``lam_data``         in   16     ``LAMBDA[lam_qp]``, two cycles after ``lam_req``
+``tbl_we``           in   1      one-cycle pulse: write ``tbl_data`` to rate-table row ``tbl_row``
+``tbl_row``          in   7      row, 0 to ``2C - 1``
+``tbl_data``         in   64     row contents
+``pass_req``         out  1      a first word waits for a pass of buffer ``pass_req_buf``, and no coefficient is in the port register or in cycles 1 to 4, where the rate table is read
+``pass_req_buf``     out  1      buffer asked for
+``pass_done``        in   1      one-cycle pulse: the pass for ``pass_buf`` that this engine took has ended
+``pass_buf``         in   1      buffer of the pass
+``ctx_loading``      in   2      buffer 1 and 0 loading, as seen by the shared part
+``ctx_load_start``   in   2      one-cycle pulse: the first word of a load into buffer 1 or 0 was accepted
+``proto_error``      out  1      one-cycle pulse: the lane made a protocol error
+===================  ===  =====  =============================================================================
 
 The engine updates its scale copy at most two cycles after ``cfg_scale_we`` and
 its enable one cycle after ``cfg_enable`` changes at its pins. The shared part

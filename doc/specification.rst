@@ -50,13 +50,13 @@ Q0 reconstructs level ``k`` at ``2k`` steps. Q1 reconstructs level 0 at zero and
 level ``k >= 1`` at ``2k - 1`` steps. Each quantizer offers three candidate
 levels, zero and the two nearest to ``u``:
 
-===========  ===================================  =========================================
-candidate    Q0                                   Q1
-===========  ===================================  =========================================
-zero         level 0, error ``u``                 level 0, error ``u``
-A            ``q0 = u >> 9``, error ``u & 511``   ``q1 = (u + 256) >> 9``, error ``(u + 256) & 511``, or ``u`` when ``q1 = 0``
-B            ``q0 + 1``, error ``512 - (u & 511)``  ``q1 + 1``, error ``512 - ((u + 256) & 511)``
-===========  ===================================  =========================================
+=========  =====================================  ============================================================================
+candidate  Q0                                     Q1
+=========  =====================================  ============================================================================
+zero       level 0, error ``u``                   level 0, error ``u``
+A          ``q0 = u >> 9``, error ``u & 511``     ``q1 = (u + 256) >> 9``, error ``(u + 256) & 511``, or ``u`` when ``q1 = 0``
+B          ``q0 + 1``, error ``512 - (u & 511)``  ``q1 + 1``, error ``512 - ((u + 256) & 511)``
+=========  =====================================  ============================================================================
 
 When A is level 0 it is the zero candidate again, with the same cost, so the
 duplicate changes no decision. Every level takes the sign of its coefficient,

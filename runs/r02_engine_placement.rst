@@ -21,15 +21,15 @@ in ``u_rate``.
 
 The run of record is at ``CLASSES = 24`` (commit ``b51cdec``):
 
-============================  =============  ==============
+============================  ==============  ===============
 figure                        run 1 (C = 32)  record (C = 24)
-============================  =============  ==============
-WNS after global placement    -25.2 ps       +45.3 ps
-WNS after detailed placement  -35.1 ps       +49.6 ps
-TNS                           -190.5 ps      0
-utilization of the engine     55.7%          56%
-SLVT share of cells           25.3%          30.3%
-============================  =============  ==============
+============================  ==============  ===============
+WNS after global placement    -25.2 ps        +45.3 ps
+WNS after detailed placement  -35.1 ps        +49.6 ps
+TNS                           -190.5 ps       0
+utilization of the engine     55.7%           56%
+SLVT share of cells           25.3%           30.3%
+============================  ==============  ===============
 
 The worst path of the record is the zero candidate's squarer into the
 distortion register (``u_candidate/cand_zero_error[3]`` to

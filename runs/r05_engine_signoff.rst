@@ -22,23 +22,23 @@ Sign-off (``signoff run``, SIGNOFF FAIL) passed every check except those
 below. The other failing lines only named pending rows that no longer fail,
 and those rows have gone.
 
-================================  ====================  =========================
-figure                            sign-off              bar
-================================  ====================  =========================
-setup slack, func, SS             +14.1 ps              0
-hold slack, func, FF              +4.2 ps               0
-hold slack, func, SS              +25.2 ps              0
+================================  ======================  =========================
+figure                            sign-off                bar
+================================  ======================  =========================
+setup slack, func, SS             +14.1 ps                0
+hold slack, func, FF              +4.2 ps                 0
+hold slack, func, SS              +25.2 ps                0
 clock latency, SS (mean)          511.5 ps
 clock skew                        132.9 ps
-clock slew, TT                    71.2 ps on 9 pins     60 ps
-port register skew, SS            71.4 ps               58.8 ps
+clock slew, TT                    71.2 ps on 9 pins       60 ps
+port register skew, SS            71.4 ps                 58.8 ps
 utilization                       62.6%
 power, workload                   15.4 mW (macros 8.4)
-static IR drop                    0.91%                 1.5%
+static IR drop                    0.91%                   1.5%
 DRC                               0 (36 of 120 windows)
 router violations                 0
-line and branch coverage          100%, 100%           90%
-================================  ====================  =========================
+line and branch coverage          100%, 100%              90%
+================================  ======================  =========================
 
 The open items, each in ``signoff/pending``:
 
