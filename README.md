@@ -84,9 +84,10 @@ Open, each listed with its figure in `signoff/pending`:
   form. The hierarchy stays for now (R09).
 - The top's ports had no buffers in R08 (243 ports, `DONT_BUFFER_PORTS`). A
   strip of rows 4.32 um wide west of the engines now takes the lane buffers,
-  and every signal port that switches is buffered at placement (commits `70aa900` to
-  `7c8d0ab`). It has been checked at placement, with `make check-floorplan` and
-  an early sign-off run, and taken to global route (R11), where the lane
+  and every signal port that switches is buffered at placement (commits
+  `70aa900` to `7c8d0ab`). It has been checked at placement, with
+  `make check-floorplan` and an early sign-off run, and taken to global
+  route (R11), where the lane
   inputs pay for the buffer: the flow's estimate of setup went from -10.5 ps
   to -25.3 ps on `coef_ctx` into the engines. The lane budget between the
   levels is to be set again before the top is routed and signed off.
