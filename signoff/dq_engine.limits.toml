@@ -1,7 +1,8 @@
 # dq_engine: one trellis engine, hardened once and placed four times
 kind = "block"
 kit = "asap7"
-cells = 20000
+# planned size from the first synthesis at 24 context classes, the smallest accepted
+cells = 32000
 
 [limits]
 ir_drop_pct = 1.5

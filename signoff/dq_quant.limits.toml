@@ -74,3 +74,9 @@ max = 108
 figure = "latency_spread"
 value = "bench_max_latency_max - bench_min_latency_min"
 max = 0
+
+# outline at RTL freeze: 53% starting utilization of the whole block in a 1.6:1 core,
+# with the west strip of port-buffer rows and the 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 49200
