@@ -41,6 +41,9 @@ output_ns = [0.0, 0.470]
 
 [power]
 workload = "test=workload"
+# Each engine draws its own full-load power, ring macros included, from its
+# sign-off run R08 (power_mw 15.427).
+macro_mw.dq_engine = 15.427
 
 # memories
 [[macro]]

@@ -30,3 +30,9 @@ export DQ_PORT_CLOCKS = cfg_*:clk_cfg *:clk_core
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/resize_pre.tcl
+
+# repair
+# The rate-table write bus runs 130 um down the engines' east edges from one
+# INVx2 a bit, which the flow's estimate kept under 320 ps but sign-off read at
+# up to 388 ps at SS (run R08). Repair aims 20% under the limit.
+export SLEW_MARGIN = 20
