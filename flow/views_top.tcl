@@ -1,0 +1,84 @@
+# One view of a final level for chip integration: abstract LEF, parasitics,
+# the Liberty model of one corner, or the resolved SDC of one mode
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(DQ_VIEW_DB)
+source $::env(SET_RC_TCL)
+
+set view $::env(DQ_VIEW)
+set output $::env(DQ_VIEW_OUTPUT)
+
+if { $view == "lef" } {
+  write_abstract_lef -bloat_occupied_layers $output
+
+  # Every layer that the block uses, M7 included, is obstructed over the whole
+  # die, so the chip routes across it on M8 and M9 only. The tool stops the
+  # obstructions at the last shape, 0.78 um short of the north edge, so they
+  # are widened here.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr { [$die xMin] / double($dbu) }] \
+    [expr { [$die yMin] / double($dbu) }] [expr { [$die xMax] / double($dbu) }] \
+    [expr { [$die yMax] / double($dbu) }]]
+  set channel [open $output]
+  set text [read $channel]
+  close $channel
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if { $start < 0 || $end < 0 } {
+    utl::error FLW 952 "no obstruction section in $output"
+  }
+  set section [regsub -all {RECT[^;]*;} [string range $text $start $end] $die_rect]
+  set channel [open $output w]
+  puts -nonewline $channel [string replace $text $start $end $section]
+  close $channel
+  exit
+}
+
+if { $view == "spef" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $output
+  exit
+}
+
+if { $view ni {liberty sdc} } {
+  utl::error FLW 950 "unknown view $view"
+}
+
+# The SDC asks for the mean clock arrival, so the parasitics come first. They
+# are read again after it, because a load set after an arrival was asked for
+# is timed wrongly until then.
+read_spef $::env(DQ_VIEW_SPEF)
+
+# write_timing_model would count the driving cell into every arc, the clock
+# port's too, so the model's session reads the constraints without it.
+if { $view == "liberty" } {
+  proc ::set_driving_cell { args } {
+    puts "views: set_driving_cell left out of the timing model"
+  }
+}
+
+set ::clock_tree_built 1
+foreach sdc $::env(DQ_VIEW_SDC) {
+  read_sdc $sdc
+}
+read_spef $::env(DQ_VIEW_SPEF)
+report_parasitic_annotation
+
+if { $view == "sdc" } {
+  write_sdc -no_timestamp -digits 4 $output
+  exit
+}
+
+if { [llength $::env(CORNERS)] != 1 } {
+  utl::error FLW 951 "a timing model needs exactly one corner, not $::env(CORNERS)"
+}
+# the model carries no source latency of its own
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW_CORNER) \
+  -cell_name $::env(DESIGN_NAME) $output
