@@ -22,7 +22,7 @@ VIEWS_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
 views_session = $(call orfs,$(1),$(if $(filter dq_engine,$(1)),$(ENGINE_SDC),$(TOP_SDC)),$(VIEWS_FINAL)) run \
 	RUN_SCRIPT=$(ROOT)/flow/views_top.tcl RUN_LOG_NAME_STEM=views_top_$(2) CORNERS="$(3)"
 
-.PHONY: views
+.PHONY: views check-views check-views-broken
 
 views: $(VIEWS_OUTPUTS) ## GDS, LEF, Liberty, netlists, SPEF and resolved SDC of the final dq_quant in build/views
 
@@ -80,3 +80,52 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/dq_quant_$(mode).sdc): $(VIEWS_DIR)/dq
 	$(call views_session,dq_quant,sdc_$*,slow typical fast) DQ_VIEW=sdc \
 		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_SPEF=$(ROOT)/$< \
 		DQ_VIEW_SDC=$(abspath constraints/dq_quant_$*.sdc) DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+# ---------------------------------------------------------------- checks
+
+VIEWS_CHECK_DIR := $(BUILD)/views-check
+CHECK_VIEWS = $(PYTHON) flow/check_views.py --config signoff/dq_quant.toml
+
+# $(call views_sta,FOLDER,MODE,CORNER) reads the folder's SDC of the mode in a plain sta
+# session, with the libraries of the flat timing
+views_sta = VIEWS_DIR=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS="$(FLAT_LIBS_$(call flow_corner,$(3)))" \
+	VIEWS_SDC_LOG=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).sdc.log \
+	sta -no_init -no_splash -threads 1 -exit flow/check_views_sta.tcl > $(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log 2>&1
+
+# Messages that the broken copy must give, one for each fault planted in it.
+VIEWS_BROKEN_FAILS := 'FAIL  lef          pins match the netlist' 'FAIL  liberty FF   pins match the netlist' \
+	'FAIL  sdc func     delays equal the budgets' 'FAIL  sdc func     stands alone' \
+	'FAIL  sdc shift    every port constrained' \
+	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  unconstrained, and not behind a clock gate'
+
+# $(call views_sta_step,FOLDER,MODE,CORNER) is one session with its result line, for a recipe
+views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
+	$(call views_sta,$(1),$(2),$(3)) || failed=1; \
+	grep -h -E '^(PASS|FAIL)  sta' $$log || echo "FAIL  sta $(2) $(3)  stopped, see $$log"; \
+	grep -q '^PASS  sta' $$log || failed=1;
+
+check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's budgets; each SDC read in plain sta
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) || failed=1; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(call views_sta_step,$(VIEWS_DIR),$(mode),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "check-views: failed"; exit 1; fi
+
+# The broken copy must fail each planted fault by name, so that a crash is no
+# pass. Its SDCs must fail in plain sta too, one unread and one unconstrained.
+check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the helper broken
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=0; \
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --break $(VIEWS_BROKEN) > $(VIEWS_CHECK_DIR)/broken.txt; \
+	status=$$?; \
+	$(foreach mode,$(VIEW_MODES),$(call views_sta_step,$(VIEWS_BROKEN),$(mode),SS)) \
+	cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log | grep -E '^(PASS|FAIL|note|ERROR)' \
+		> $(VIEWS_CHECK_DIR)/broken_all.txt; \
+	missed=""; \
+	for line in $(VIEWS_BROKEN_FAILS); do grep -q -F "$$line" $(VIEWS_CHECK_DIR)/broken_all.txt || missed="$$missed; $$line"; done; \
+	cat $(VIEWS_CHECK_DIR)/broken.txt; \
+	if [ $$status -eq 1 ] && [ $$failed -eq 1 ] && [ -z "$$missed" ]; then \
+	  echo "check-views-broken: the broken copy failed every planted fault, as it must"; \
+	else \
+	  echo "check-views-broken: expected every planted fault to fail, got exit $$status, missed$${missed:- nothing}"; exit 1; \
+	fi
