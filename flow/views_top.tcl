@@ -63,9 +63,22 @@ if { $view == "liberty" } {
   }
 }
 
+# The kit's clock gate passes no clock in OpenSTA once scan_en is held at 1,
+# so in shift mode the helper would take the mean over the ungated registers
+# alone. Case analysis is held back until the constraints are read, so that
+# the mean covers every register in both modes, as in sign-off's timing.
+set held_cases {}
+proc ::set_case_analysis { args } {
+  lappend ::held_cases $args
+}
+
 set ::clock_tree_built 1
 foreach sdc $::env(DQ_VIEW_SDC) {
   read_sdc $sdc
+}
+rename ::set_case_analysis {}
+foreach case $held_cases {
+  sta::set_case_analysis {*}$case
 }
 read_spef $::env(DQ_VIEW_SPEF)
 report_parasitic_annotation
