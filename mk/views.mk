@@ -86,9 +86,24 @@ $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/dq_quant_$(mode).sdc): $(VIEWS_DIR)/dq
 VIEWS_CHECK_DIR := $(BUILD)/views-check
 CHECK_VIEWS = $(PYTHON) flow/check_views.py --config signoff/dq_quant.toml
 
+# The kit's clock gate passes the clock only under a condition on ENA and SE,
+# which OpenSTA reads as no clock at all once scan_en is held at 1, so every
+# register behind a gate would go untimed in shift mode. The sessions read
+# copies of the sequential libraries without that condition, as the chip must.
+VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+views_libs = $(foreach library,$(FLAT_LIBS_$(call flow_corner,$(1))),$(if $(findstring _SEQ_,$(library)),$(VIEWS_CHECK_DIR)/lib/$(notdir $(library)),$(library)))
+
+# recipe lines that write those copies for SS and FF
+views_gate_copies = mkdir -p $(VIEWS_CHECK_DIR)/lib; \
+	for library in $(sort $(filter %.lib,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast))); do \
+	  case $$library in *_SEQ_*) ;; *) continue ;; esac; \
+	  grep -q -F '$(VIEWS_GATE_CONDITION)' $$library || { echo "views: no gate condition in $$library"; exit 1; }; \
+	  grep -v -F '$(VIEWS_GATE_CONDITION)' $$library > $(VIEWS_CHECK_DIR)/lib/$$(basename $$library) || exit 1; \
+	done
+
 # $(call views_sta,FOLDER,MODE,CORNER) reads the folder's SDC of the mode in a plain sta
 # session, with the libraries of the flat timing
-views_sta = VIEWS_DIR=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS="$(FLAT_LIBS_$(call flow_corner,$(3)))" \
+views_sta = VIEWS_DIR=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS="$(call views_libs,$(3))" \
 	VIEWS_SDC_LOG=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).sdc.log \
 	sta -no_init -no_splash -threads 1 -exit flow/check_views_sta.tcl > $(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log 2>&1
 
@@ -96,7 +111,7 @@ views_sta = VIEWS_DIR=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS="$(FLAT_
 VIEWS_BROKEN_FAILS := 'FAIL  lef          pins match the netlist' 'FAIL  liberty FF   pins match the netlist' \
 	'FAIL  sdc func     delays equal the budgets' 'FAIL  sdc func     stands alone' \
 	'FAIL  sdc shift    every port constrained' \
-	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  unconstrained, and not behind a clock gate'
+	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  check_setup: Warning: There is 1 unconstrained endpoint.'
 
 # $(call views_sta_step,FOLDER,MODE,CORNER) is one session with its result line, for a recipe
 views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
@@ -105,7 +120,7 @@ views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
 	grep -q '^PASS  sta' $$log || failed=1;
 
 check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's budgets; each SDC read in plain sta
-	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(views_gate_copies)
 	@failed=0; \
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) || failed=1; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(call views_sta_step,$(VIEWS_DIR),$(mode),$(corner)))) \
@@ -114,7 +129,7 @@ check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's b
 # The broken copy must fail each planted fault by name, so that a crash is no
 # pass. Its SDCs must fail in plain sta too, one unread and one unconstrained.
 check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the helper broken
-	@mkdir -p $(VIEWS_CHECK_DIR)
+	@$(views_gate_copies)
 	@failed=0; \
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) --break $(VIEWS_BROKEN) > $(VIEWS_CHECK_DIR)/broken.txt; \
 	status=$$?; \
