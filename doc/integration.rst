@@ -1,0 +1,374 @@
+Chip integration
+================
+
+``dq_quant`` goes into the chip as one hard block. It holds the four trellis
+engines (``u_engine0`` to ``u_engine3``, each a copy of the hardened
+``dq_engine``), the shared part with its two context buffers, and ten SRAM
+macros in all. The chip sees a rectangle with signal pins on three edges,
+supply pins on the M7 straps, and nothing on M8 or M9, which are left to the
+chip's own grid and routing. This page gives what the chip team needs to place,
+power, clock and time the block, and the rules that the entropy coder and the
+software must keep. The arithmetic and the register map stay in the
+Adularia-DQ quantizer specification and the Adularia-DQ interface
+specification.
+
+Every figure here comes from run R08, the last whole ``make signoff`` of both
+levels, unless a row says otherwise. The figures that will move with the next
+run are gathered in one table at the end.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its long side east-west. The engines are
+horizontal stripes on the west, engine 0 at the south, and the shared column is
+on the east (Floorplan, Top). R08's die is 273.02 x 177.12 um. The current
+floorplan adds a 4.32 um strip of rows west of the engines for the lane
+buffers, which makes the die 277.34 x 177.12 um (Floorplan, Outline), so every
+pin east of the west edge moves 4.32 um east in the next run.
+
+Signal pins are on M4 on the west and east edges and on M5 on the south edge.
+The north edge has no pins. Engine ``k``'s stripe spans
+``y = 2.16 + 43.2 k`` to ``45.36 + 43.2 k`` um.
+
+=========================================  ======  =====  ===============================================
+pins                                       edge    layer  place
+=========================================  ======  =====  ===============================================
+``coef_*`` and ``coef_ready`` of lane k    west    M4     within engine k's stripe
+``lvl_*`` of lane k                        east    M4     within engine k's stripe, clear of the channel
+``ctx_*``                                  east    M4     in the 8.64 um channel at mid-height
+                                                          (y = 84.3 to 92.8 um in R08)
+``cfg_*``                                  south   M5     east half of the shared column
+``clk_*``, ``rst_*``, ``scan_*``           south   M5     west half of the shared column
+``VDD``, ``VSS``                           top     M7     every M7 strap, 0.544 um wide at a 10.8 um
+                                                          pitch, running north-south
+=========================================  ======  =====  ===============================================
+
+The abstract obstructs M1 to M7 over the whole die, so the chip routes over
+the block on M8 and M9 only and reaches the signal pins at the die edge.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, and its pins are the M7 straps
+themselves (Floorplan, Power grid). The chip's M8 straps should cross them and
+join them with V7 vias, with M9 above. pdngen's default via arrays above M6 break
+the kit's cut spacing, so the chip's ``add_pdn_connect`` between M7 and M8
+needs an explicit ``-cut_pitch`` (the block uses 0.078 um between M6 and M7).
+Every M7 strap should be joined, because the engines draw their current through
+the straps over their stripes, and each engine's grid meets the top's only
+through its own M6 pins.
+
+The requirements allow a 3% static drop inside the block, shared between the
+levels (Floorplan, Power grid).
+
+=========================  ===============================  ==========  ============
+level                      from                             share       R08
+=========================  ===============================  ==========  ============
+``dq_engine``              its M6 pins down to the cells    1.5%        0.91%
+``dq_quant``               its M7 straps to the engines'    1.5%        1.18%
+                           pins and its own cells                       (8.3 mV)
+=========================  ===============================  ==========  ============
+
+Both analyses feed the grid at every strap of their top layer, so the drop in
+the chip's own M8 and M9 grid and bumps comes on top of these figures and must
+be budgeted by the chip. The block's power on the sign-off workload at TT is
+72.0 mW, of which 70.5 mW is in the engines and SRAM macros as the top counts
+them.
+
+Clocks and resets
+-----------------
+
+============  ===========  ===================================================
+pin           frequency    note
+============  ===========  ===================================================
+``clk_core``  850 MHz      the engines, the context buffers and the core side
+                           of the configuration
+``clk_cfg``   200 MHz      the host side of the configuration port, with no
+                           phase relation to ``clk_core``
+============  ===========  ===================================================
+
+Each clock's tree starts at its pin, which has no port buffer. The block's own
+``clk_core`` tree is deep: its registers see the clock 800.9 ps after the pin
+on average at SS, and the SS timing model gives the tree 118.0 ps to its
+nearest sink and 812.5 ps to its farthest (rising edge). The chip's clock tree
+should treat the pin as a sink with that insertion delay, which the Liberty
+models carry as their clock tree paths.
+
+The only crossings between the clocks are inside the block: the configuration
+request and acknowledge synchronizers, the held address, data and read data
+that they qualify, and the two reset synchronizers (Adularia-DQ quantizer
+specification, Clocks and resets). The chip must not time ``cfg_*`` against
+``clk_core`` as a synchronous path. Note that the timing models relate
+``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` and ``cfg_rdata`` to
+``clk_core``, because write_timing_model times a crossing at its far side. The
+chip's constraints should bound those pins as the block's SDC does, with
+``set_max_delay -ignore_clock_latency 3676`` (2.5 ns for the host plus one core
+period) and no hold check (Timing constraints, Exceptions).
+
+Both resets are active low, asserted asynchronously and released through
+two-flop synchronizers inside the block, so the chip may drive them from any
+source. A reset must last at least two cycles of its clock.
+
+=======================  ======================================================================
+reset alone              effect
+=======================  ======================================================================
+``rst_core_n``           flushes the engines and every block in flight, returns the registers
+                         to their defaults and holds ``coef_ready``, ``ctx_ready`` and
+                         ``lvl_valid`` low from the third ``clk_core`` edge. After release the
+                         readies rise at the fifth edge. The request synchronizer is not reset,
+                         and an access that arrives during the reset is served once it ends
+``rst_cfg_n``            clears only the handshake on the ``clk_cfg`` side. ``cfg_ack`` is low
+                         from the third ``clk_cfg`` edge, and an access still requested after
+                         release is acknowledged again for the same access
+=======================  ======================================================================
+
+A write acknowledged just before a core reset is lost, since the register
+returns to its default (Adularia-DQ interface specification, Where requests
+meet).
+
+Port budgets
+------------
+
+A budget is the external delay at the pin, counted from the mean clock arrival
+at the block's own port registers (Adularia-DQ interface specification, Ports).
+Every minimum is 0. The block assumes that each input is driven by a
+``BUFx2_ASAP7_75t_R`` and that each output carries 10 fF.
+
+==================================  ====  ========  ========  =========
+pins                                dir   clock     ``func``  ``shift``
+==================================  ====  ========  ========  =========
+``coef_*``                          in    clk_core  470 ps    470 ps
+``coef_ready``                      out   clk_core  470 ps    470 ps
+``lvl_*``                           out   clk_core  530 ps    530 ps
+``ctx_*`` inputs                    in    clk_core  590 ps    590 ps
+``ctx_ready``                       out   clk_core  590 ps    590 ps
+``cfg_*``                           both  clk_cfg   2.5 ns    2.5 ns
+``scan_in``, ``scan_out`` 0 to 17   both  clk_core  470 ps    4 ns
+``scan_in``, ``scan_out`` 18        both  clk_cfg   2.5 ns    4 ns
+==================================  ====  ========  ========  =========
+
+``rst_core_n`` and ``rst_cfg_n`` have no budget, only the 1176 ps bound into
+their synchronizers, and ``scan_en`` is held constant in each mode.
+
+For example, at SS the mean arrival of ``clk_core`` is 800.9 ps after the pin,
+so a ``coef_data`` bit with its full 470 ps budget reaches the pin 1270.9 ps
+after the launching edge reaches ``clk_core``, and the block meets setup from
+there. The Liberty models state the same requirement against the
+``clk_core`` pin directly.
+
+Latency and throughput
+----------------------
+
+Every level leaves the east port register exactly 72 cycles after its
+coefficient was loaded into the west port register, whatever the data, and
+each lane takes one coefficient a cycle inside a block (Adularia-DQ quantizer
+specification, Pipeline). The four lanes together reached 3.40 G coefficients
+per second on the bench's workload. ``lvl_valid`` has no ready, so the entropy
+coder must accept every level in the cycle it appears.
+
+Rules for the entropy coder and software
+----------------------------------------
+
+Blocks. A block is sent in reverse scan order with ``coef_first`` on its first
+word, and the rest must follow on consecutive cycles. A missing cycle inside a
+block is counted as a zero coefficient and sets the lane's ``PROTO_ERR`` bit in
+``STATUS`` (Adularia-DQ quantizer specification, Blocks and protocol errors).
+
+Context loads. A block names a context buffer with ``coef_ctx``, and it waits
+in its lane's skid register until that buffer has been loaded and converted.
+The encoder must observe these rules (Adularia-DQ interface specification,
+Context-state load and Where requests meet):
+
+* A load writes 64-bit words from address 0 up, ``ctx_buf`` is sampled with
+  the first word, and the last word is marked ``ctx_last``.
+* A buffer must not be reloaded until ``lvl_first`` has appeared for every
+  block that names its old contents.
+* A block that names a buffer in the cycle of that buffer's first load word, or
+  in the next cycle, may use either the old or the new contents, so the
+  encoder must not do it.
+* ``ctx_ready`` may fall for a whole conversion pass (about 2 x 24 cycles plus
+  its pipeline), so a load into one buffer while the other is converted simply
+  stalls.
+
+Configuration. The host uses the four-phase handshake on ``clk_cfg``. It sets
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` at least one ``clk_cfg`` cycle before
+it raises ``cfg_req``, holds them until ``cfg_ack`` is high, then drops
+``cfg_req`` and waits for ``cfg_ack`` to fall before the next access. Read data
+is valid while ``cfg_ack`` is high. A write to ``QSCALE`` or ``CTRL`` is
+acknowledged only after every engine has taken it. A write applies to a block
+only when it was acknowledged before the block's first word was loaded, so
+software that changes ``LAMBDA`` or ``QSCALE`` between blocks must wait for the
+acknowledge before the first word of the next block is sent.
+
+Engine enables. ``CTRL`` bits 3:0 enable engines 0 to 3 and reset to all ones.
+An enable is sampled when a block's first word is loaded, so disabling an
+engine lets its running block finish, and the lane's next block waits in the
+skid register until the engine is enabled again.
+
+A typical start after reset is: release both resets, write ``QSCALE`` and
+``LAMBDA`` if the defaults do not serve, load at least the first CTU's context
+buffer, and then send blocks. ``ID`` reads 0x4451_1801 (24 context classes,
+revision 1).
+
+Scan
+----
+
+The block has 19 scan chains, each on one clock (Floorplan, Scan).
+
+=========  ===============================  ========  ====================  ==========================
+chains     flops of                         clock     length in R08         pattern at ``scan_out``
+=========  ===============================  ========  ====================  ==========================
+0 to 15    engine k holds chains 4k to      clk_core  1,179 on even chains  inverted on the chains of
+           4k + 3                                     and 1,180 on odd      1,179 flops
+16, 17     the top, ``clk_core``            clk_core  775 and 776           inverted on chain 16
+18         the top, ``clk_cfg``             clk_cfg   4                     as shifted in
+=========  ===============================  ========  ====================  ==========================
+
+The scan flop of the kit has only an inverted output, so each stage inverts,
+and a chain of odd length returns its pattern inverted. ``scan_en`` high
+shifts every chain and also opens every clock gate. Shift mode is timed at
+100 MHz on both clocks, each chain within its own clock. The capture cycle and
+the transitions of ``scan_en`` are not timed in any mode (Timing constraints,
+Exceptions), so the tester must give ``scan_en`` time to settle around capture.
+The reset synchronizers' asynchronous stages are not in any chain. R08's final
+netlists shifted a pattern through all 19 chains in simulation.
+
+Views
+-----
+
+``make views`` writes the views from the final databases of both levels into
+``build/views``, and ``make check-views`` checks them against each other.
+
+=================================  ================================================================
+view                               contents
+=================================  ================================================================
+``dq_quant.gds``                   the top's final GDS, with the engine's GDS merged into four
+                                   copies
+``dq_quant.lef``                   abstract with signal pins, supply pins on the M7 straps and
+                                   obstructions on M1 to M7 over the whole die
+``dq_quant_{SS,TT,FF}.lib``        timing model of the whole block at each corner, functional
+                                   mode
+``dq_quant.v``, ``dq_engine.v``    final netlists with scan, the top instantiating ``dq_engine``
+                                   four times, without supply connections or physical-only cells
+``dq_engine_{SS,TT,FF}.lib``       the engine's own models, for timing the top's netlist with the
+                                   engines as cells
+``dq_quant_{SS,TT,FF}.spef``,      parasitics of each level, the engine's read at each
+``dq_engine_{SS,TT,FF}.spef``      ``u_engineK`` path in flat timing
+``dq_quant_{func,shift}.sdc``      constraints of each mode, standing alone
+=================================  ================================================================
+
+The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.70 V and
+25 C, FF at 0.77 V and 0 C. ASAP7 has one set of extraction rules, so the three
+SPEF files of a level are the same file. On R08 they equal sign-off's
+parasitics line for line, apart from the date and the hierarchy divider.
+
+How the views are made. Each timing model is written in an OpenROAD session of
+its own with one corner loaded, because with several corners the fast model
+took the slow corner's clock-to-output. The model's session reads the
+constraints without ``set_driving_cell``, because write_timing_model would
+count the driving cell's delay into every arc, the clock's too, and it sets the
+source latency to 0. The parasitics are extracted from the final database as
+the flow extracts them and read back before the model is written. The LEF is
+write_abstract_lef with every occupied layer obstructed, widened afterwards to
+the whole die, since the tool stops the obstructions 0.78 um short of the north
+edge.
+
+The SDC. The project's constraints count every budget from the mean clock
+arrival, which a helper of the sign-off tools computes at run time
+(``at_mean_arrival``), and an integrator does not have it. The delivered SDC is
+therefore written by ``write_sdc`` from a session on the final database with
+its parasitics, where the helper has already resolved each budget to
+``-clock CLOCK -reference_pin PIN`` on the register nearest the mean. All
+three corners are loaded in that session, so the pin chosen is the one nearest
+the mean at every corner at once.
+
+=========  ==============================================  ==================================
+clock      reference pin (R08)                             sign-off's own choice
+=========  ==============================================  ==================================
+clk_core   ``u_config.g_lambda[52].value[9]$_DFF_P_/CLK``  ``g_lambda[52].value[5]`` at SS,
+                                                           ``g_lambda[39].value[14]`` at FF
+clk_cfg    ``u_cfg_reset.release_stage[0]$_DFF_P_/CLK``    the same at every corner
+=========  ==============================================  ==================================
+
+The same pins serve both modes. They name the top's own registers, so the SDC
+needs the top's netlist and cannot be read against the Liberty model alone. It
+reads in a plain ``sta`` session without the helper, and on R08's views, with
+the engines as their models, it gives sign-off's slack within 1 ps. A flat
+session with the engine netlists inside was not run on it.
+
+=========  ======  ===============  ===============  ==============  ==============
+mode       corner  setup, ``sta``   setup, sign-off  hold, ``sta``   hold, sign-off
+=========  ======  ===============  ===============  ==============  ==============
+``func``   SS      +7.52 ps         +7.72 ps         +18.35 ps       +18.35 ps
+``func``   FF      +276.90 ps       +276.07 ps       +6.15 ps        +6.15 ps
+``shift``  SS      +905.41 ps       +905.41 ps       +18.35 ps       +18.35 ps
+``shift``  FF      +1,045.35 ps     +1,045.35 ps     +6.15 ps        +6.15 ps
+=========  ======  ===============  ===============  ==============  ==============
+
+The kit's clock gate passes the clock only under a condition on its enables
+(``(ENA) + (!ENA * SE)``), and OpenSTA reads that as no clock at all once
+``scan_en`` is held at 1. With the stock libraries every register behind a
+gate then goes untimed in shift mode, 2,284 endpoints in the top of R08, and
+so do the port budgets, whose clk_core reference pin is itself behind a gate.
+A chip that times this block in shift mode needs a copy of the kit's
+sequential libraries without that condition, as the figures above were made.
+For the same reason the session that writes the SDC applies the case analysis
+only after the constraints are read, so that the mean clock arrival is taken
+over every register in both modes.
+
+What the check covers. ``make check-views`` requires the LEF's pins, the GDS
+labels, the netlist's ports and each Liberty's pins to be the same set, the
+supply pins to be on M7 alone, M1 to M7 to be obstructed over the die, the GDS
+to hold four copies of a non-empty ``dq_engine``, each model's arcs to use the
+clock that the SDC gives the port (a bounded crossing aside), and every input
+and output delay of both SDCs to equal the budget of the sign-off limits. It
+also reads each SDC in plain ``sta`` at SS and FF, where any warning of the
+reader or of ``check_setup`` fails (the missing input delays of the two resets
+aside). ``make check-views-broken`` plants seven faults in a copy and must see
+each fail by name. The models are not compared with the layout's own timing,
+and TT is not read in ``sta``.
+
+Estimates and limits
+--------------------
+
+* The SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have a typical
+  Liberty view only, so their cell delays get 10% at every corner, and every
+  timing figure through them at SS and FF is an estimate (Timing
+  constraints, Clocks). Their power in the block's figures is a fixed value for
+  each macro (2.0 mW and 1.2 mW), not a characterization.
+* The SRAM macros are placeholders of the kit and have no layout, so their
+  cells in the GDS are empty. The chip's GDS, DRC and LVS need the real
+  memories.
+* The engine budgets inside the block are estimates, checked by flat timing
+  (Timing constraints, Engine budgets). R08's flat timing misses hold by about
+  42 ps at top input ports (``scan_in[16]``, ``ctx_data``) and setup by the
+  engine's own 0.4 ps. The block is not signed off.
+* R08's top has no port buffers on 243 of its ports. The current flow buffers
+  every switching port, which will change the pin capacitances, the models and
+  the die in the next whole run.
+* The timing models list ``VDD`` and ``VSS`` as plain input pins, as
+  write_timing_model writes them. They carry no arc and may be left
+  unconnected in the chip's netlist.
+* The models are written for the functional mode only. Shift mode is timed on
+  the netlist with ``dq_quant_shift.sdc``.
+
+Figures
+-------
+
+All from R08 (flow of commit ``05b1b98``), except the last two rows, which come
+from ``make views`` and ``make check-views`` on R08's databases.
+
+================================================  ==============================
+figure                                            R08
+================================================  ==============================
+die                                               273.02 x 177.12 um
+signal pins, supply pins                          438, 2
+``clk_core`` mean register arrival, SS            800.9 ps
+``clk_core`` tree path in the SS model            118.0 to 812.5 ps
+setup slack, ``func``, SS                         +7.7 ps
+hold slack, ``func``, FF                          +6.2 ps
+static IR drop, engine and top                    0.91%, 1.18%
+power, workload, TT                               72.0 mW
+plain ``sta`` on the views, ``func``, SS          setup +7.52 ps, hold +18.35 ps
+time of ``make views``                            3 min on 2 cores
+================================================  ==============================
