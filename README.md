@@ -146,3 +146,4 @@ minutes to GDS, the top's clock tree, routes and GDS 1 hour 15 minutes after
 that, beside the engine's sign-off run, then the top's sign-off run about 35
 minutes and the project's checks. `make eco-timing-engine` runs the timing ECO
 on the engine's clock-ECO database, outside the chain to GDS (R10).
+`make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them, and `make check-views-broken` must fail (Chip integration).
