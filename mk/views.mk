@@ -1,0 +1,146 @@
+# Views of the final dq_quant, with the engines inside, for chip integration
+
+VIEWS_DIR := $(BUILD)/views
+VIEWS_BROKEN := $(BUILD)/views-broken
+VIEW_KIT_CORNERS := SS TT FF
+VIEW_MODES := func shift
+flow_corner = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+VIEWS_OUTPUTS := $(addprefix $(VIEWS_DIR)/,dq_quant.gds dq_quant.lef dq_quant.v dq_engine.v \
+	$(foreach corner,$(VIEW_KIT_CORNERS),dq_quant_$(corner).lib dq_engine_$(corner).lib \
+		dq_quant_$(corner).spef dq_engine_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),dq_quant_$(mode).sdc))
+
+# The views read the final databases as they stand and never rebuild them, so
+# they can be made on databases copied from another build.
+VIEWS_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
+	$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v \
+	$(foreach corner,slow typical fast,$(VIEWS_FINAL)/dq_engine_$(corner).lib) \
+	$(wildcard constraints/dq_quant_*) flow/views_top.tcl
+
+# $(call views_session,LEVEL,LOG,CORNERS) runs flow/views_top.tcl in the level's ORFS setup
+views_session = $(call orfs,$(1),$(if $(filter dq_engine,$(1)),$(ENGINE_SDC),$(TOP_SDC)),$(VIEWS_FINAL)) run \
+	RUN_SCRIPT=$(ROOT)/flow/views_top.tcl RUN_LOG_NAME_STEM=views_top_$(2) CORNERS="$(3)"
+
+.PHONY: views check-views check-views-broken
+
+views: $(VIEWS_OUTPUTS) ## GDS, LEF, Liberty, netlists, SPEF and resolved SDC of the final dq_quant in build/views
+
+$(VIEWS_DIR)/stamp: FORCE
+	@for file in $(VIEWS_INPUTS); do \
+	  test -f $$file || { echo "views: no $$file (make final-top and views-engine build it)"; exit 1; }; \
+	done
+	@mkdir -p $(VIEWS_DIR)
+	@sha256sum $(VIEWS_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# layout and netlists
+# The top's final GDS already holds the engine's, merged by the flow.
+$(VIEWS_DIR)/dq_quant.gds: $(VIEWS_DIR)/stamp
+	cp -f $(TOP_DIR)/final.gds $@
+
+$(VIEWS_DIR)/dq_quant.v: $(VIEWS_DIR)/stamp
+	cp -f $(TOP_DIR)/final.v $@
+
+$(VIEWS_DIR)/dq_engine.v: $(VIEWS_DIR)/stamp
+	cp -f $(ENGINE_DIR)/final.v $@
+
+$(VIEWS_DIR)/dq_quant.lef: $(VIEWS_DIR)/stamp
+	$(call views_session,dq_quant,lef,slow) DQ_VIEW=lef \
+		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+# parasitics
+# ASAP7 has one set of extraction rules, so every corner gets the same file.
+$(VIEWS_DIR)/dq_quant_SS.spef: $(VIEWS_DIR)/stamp
+	$(call views_session,dq_quant,spef,slow) DQ_VIEW=spef \
+		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+$(VIEWS_DIR)/dq_engine_SS.spef: $(VIEWS_DIR)/stamp
+	$(call views_session,dq_engine,spef,slow) DQ_VIEW=spef \
+		DQ_VIEW_DB=$(ROOT)/$(ENGINE_DIR)/final.odb DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+$(VIEWS_DIR)/%_TT.spef: $(VIEWS_DIR)/%_SS.spef
+	cp -f $< $@
+
+$(VIEWS_DIR)/%_FF.spef: $(VIEWS_DIR)/%_SS.spef
+	cp -f $< $@
+
+# timing models, one corner a session
+$(VIEWS_DIR)/dq_engine_%.lib: $(VIEWS_DIR)/stamp
+	cp -f $(VIEWS_FINAL)/dq_engine_$(call flow_corner,$*).lib $@
+
+$(foreach corner,$(VIEW_KIT_CORNERS),$(VIEWS_DIR)/dq_quant_$(corner).lib): $(VIEWS_DIR)/dq_quant_%.lib: $(VIEWS_DIR)/dq_quant_SS.spef
+	$(call views_session,dq_quant,liberty_$*,$(call flow_corner,$*)) DQ_VIEW=liberty DQ_VIEW_CORNER=$* \
+		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_SPEF=$(ROOT)/$< \
+		DQ_VIEW_SDC=$(abspath constraints/dq_quant_func.sdc) DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+# Constraints with every mean clock arrival resolved to its reference pin. All
+# three corners are loaded, so the pin chosen is the one nearest the mean at each.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/dq_quant_$(mode).sdc): $(VIEWS_DIR)/dq_quant_%.sdc: $(VIEWS_DIR)/dq_quant_SS.spef
+	$(call views_session,dq_quant,sdc_$*,slow typical fast) DQ_VIEW=sdc \
+		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_SPEF=$(ROOT)/$< \
+		DQ_VIEW_SDC=$(abspath constraints/dq_quant_$*.sdc) DQ_VIEW_OUTPUT=$(ROOT)/$@
+
+# ---------------------------------------------------------------- checks
+
+VIEWS_CHECK_DIR := $(BUILD)/views-check
+CHECK_VIEWS = $(PYTHON) flow/check_views.py --config signoff/dq_quant.toml
+
+# The kit's clock gate passes the clock only under a condition on ENA and SE,
+# which OpenSTA reads as no clock at all once scan_en is held at 1, so every
+# register behind a gate would go untimed in shift mode. The sessions read
+# copies of the sequential libraries without that condition, as the chip must.
+VIEWS_GATE_CONDITION := when : "(ENA) + (!ENA * SE)";
+views_libs = $(foreach library,$(FLAT_LIBS_$(call flow_corner,$(1))),$(if $(findstring _SEQ_,$(library)),$(VIEWS_CHECK_DIR)/lib/$(notdir $(library)),$(library)))
+
+# recipe lines that write those copies for SS and FF
+views_gate_copies = mkdir -p $(VIEWS_CHECK_DIR)/lib; \
+	for library in $(sort $(filter %.lib,$(FLAT_LIBS_slow) $(FLAT_LIBS_fast))); do \
+	  case $$library in *_SEQ_*) ;; *) continue ;; esac; \
+	  grep -q -F '$(VIEWS_GATE_CONDITION)' $$library || { echo "views: no gate condition in $$library"; exit 1; }; \
+	  grep -v -F '$(VIEWS_GATE_CONDITION)' $$library > $(VIEWS_CHECK_DIR)/lib/$$(basename $$library) || exit 1; \
+	done
+
+# $(call views_sta,FOLDER,MODE,CORNER) reads the folder's SDC of the mode in a plain sta
+# session, with the libraries of the flat timing
+views_sta = VIEWS_DIR=$(1) VIEWS_MODE=$(2) VIEWS_CORNER=$(3) VIEWS_LIBS="$(call views_libs,$(3))" \
+	VIEWS_SDC_LOG=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).sdc.log \
+	sta -no_init -no_splash -threads 1 -exit flow/check_views_sta.tcl > $(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log 2>&1
+
+# Messages that the broken copy must give, one for each fault planted in it.
+VIEWS_BROKEN_FAILS := 'FAIL  lef          pins match the netlist' 'FAIL  liberty FF   pins match the netlist' \
+	'FAIL  sdc func     delays equal the budgets' 'FAIL  sdc func     stands alone' \
+	'FAIL  sdc shift    every port constrained' \
+	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  check_setup: Warning: There is 1 unconstrained endpoint.'
+
+# $(call views_sta_step,FOLDER,MODE,CORNER) is one session with its result line, for a recipe
+views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
+	$(call views_sta,$(1),$(2),$(3)) || failed=1; \
+	grep -h -E '^(PASS|FAIL)  sta' $$log || echo "FAIL  sta $(2) $(3)  stopped, see $$log"; \
+	grep -q '^PASS  sta' $$log || failed=1;
+
+check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's budgets; each SDC read in plain sta
+	@$(views_gate_copies)
+	@failed=0; \
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) || failed=1; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(call views_sta_step,$(VIEWS_DIR),$(mode),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "check-views: failed"; exit 1; fi
+
+# The broken copy must fail each planted fault by name, so that a crash is no
+# pass. Its SDCs must fail in plain sta too, one unread and one unconstrained.
+check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the helper broken
+	@$(views_gate_copies)
+	@failed=0; \
+	$(CHECK_VIEWS) --views $(VIEWS_DIR) --break $(VIEWS_BROKEN) > $(VIEWS_CHECK_DIR)/broken.txt; \
+	status=$$?; \
+	$(foreach mode,$(VIEW_MODES),$(call views_sta_step,$(VIEWS_BROKEN),$(mode),SS)) \
+	cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log | grep -E '^(PASS|FAIL|note|ERROR)' \
+		> $(VIEWS_CHECK_DIR)/broken_all.txt; \
+	missed=""; \
+	for line in $(VIEWS_BROKEN_FAILS); do grep -q -F "$$line" $(VIEWS_CHECK_DIR)/broken_all.txt || missed="$$missed; $$line"; done; \
+	cat $(VIEWS_CHECK_DIR)/broken.txt; \
+	if [ $$status -eq 1 ] && [ $$failed -eq 1 ] && [ -z "$$missed" ]; then \
+	  echo "check-views-broken: the broken copy failed every planted fault, as it must"; \
+	else \
+	  echo "check-views-broken: expected every planted fault to fail, got exit $$status, missed$${missed:- nothing}"; exit 1; \
+	fi
