@@ -274,10 +274,10 @@ the whole die, since the tool stops the obstructions 0.78 um short of the north
 edge.
 
 The SDC. The project's constraints count every budget from the mean clock
-arrival, which a helper of the sign-off tools computes at run time
-(``at_mean_arrival``), and an integrator does not have it. The delivered SDC is
+arrival, which a procedure installed with the sign-off tools computes at run
+time (``at_mean_arrival``), and an integrator does not have it. The delivered SDC is
 therefore written by ``write_sdc`` from a session on the final database with
-its parasitics, where the helper has already resolved each budget to
+its parasitics, where that procedure has already resolved each budget to
 ``-clock CLOCK -reference_pin PIN`` on the register nearest the mean. All
 three corners are loaded in that session, so the pin chosen is the one nearest
 the mean at every corner at once.
@@ -292,7 +292,7 @@ clk_cfg    ``u_cfg_reset.release_stage[0]$_DFF_P_/CLK``    the same at every cor
 
 The same pins serve both modes. They name the top's own registers, so the SDC
 needs the top's netlist and cannot be read against the Liberty model alone. It
-reads in a plain ``sta`` session without the helper, and on R08's views, with
+reads in a plain ``sta`` session without that procedure, and on R08's views, with
 the engines as their models, it gives sign-off's slack within 1 ps. A flat
 session with the engine netlists inside was not run on it.
 

@@ -17,7 +17,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SUPPLY_LAYER = "M7"
 OBSTRUCTED_LAYERS = [f"M{index}" for index in range(1, 8)]
-HELPER_WORDS = ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "clock_arrival::")
+MEAN_ARRIVAL_WORDS = ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "clock_arrival::")
 
 # Scan pins take the budget of their chain's clock (Timing constraints, Scan
 # pins). Chain 18 runs on clk_cfg, so in the functional mode it has the budget
@@ -374,7 +374,7 @@ def check_sdc(report, views, ports, clock_entries, port_entries):
         view = f"sdc {mode}"
         text, clocks, delays, cases, bounded = sdcs[mode] = read_sdc(path)
 
-        problems = [f"it still holds '{word}'" for word in HELPER_WORDS if word in text]
+        problems = [f"it still holds '{word}'" for word in MEAN_ARRIVAL_WORDS if word in text]
         problems += [f"it sources a file: {command}" for command in sdc_commands(text)
                      if command.split()[0] in ("source", "read_sdc", "include")]
         report.rule(view, "stands alone", problems)
@@ -448,7 +448,7 @@ def check_spef(report, views):
 
 def break_copy(views, folder):
     """A copy with one LEF pin and one Liberty pin dropped, one budget changed
-    and the helper called again in the functional SDC, and one scan input
+    and at_mean_arrival called again in the functional SDC, and one scan input
     left without its delay in the shift SDC"""
     if folder.exists():
         shutil.rmtree(folder)

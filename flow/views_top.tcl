@@ -64,7 +64,7 @@ if { $view == "liberty" } {
 }
 
 # The kit's clock gate passes no clock in OpenSTA once scan_en is held at 1,
-# so in shift mode the helper would take the mean over the ungated registers
+# so in shift mode at_mean_arrival would take the mean over the ungated registers
 # alone. Case analysis is held back until the constraints are read, so that
 # the mean covers every register in both modes, as in sign-off's timing.
 set held_cases {}

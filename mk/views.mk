@@ -128,7 +128,7 @@ check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's b
 
 # The broken copy must fail each planted fault by name, so that a crash is no
 # pass. Its SDCs must fail in plain sta too, one unread and one unconstrained.
-check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the helper broken
+check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the mean-arrival call broken
 	@$(views_gate_copies)
 	@failed=0; \
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) --break $(VIEWS_BROKEN) > $(VIEWS_CHECK_DIR)/broken.txt; \
