@@ -158,8 +158,10 @@ $(POWER_DIR)/%.spef: $(GATE_DIR)/netlists/%.v $(GATE_TB)/parasitics.tcl
 	GATE_DB=$$(cut -d' ' -f1 $(GATE_DIR)/netlists/$*.stamp) GATE_SPEF=$@ GATE_LIBS="$(GATE_LIBS)" PLATFORM_DIR=$(GATE_PLATFORM) \
 		openroad -no_splash -exit $(GATE_TB)/parasitics.tcl > $(POWER_DIR)/$*.spef.log 2>&1 || { tail -20 $(POWER_DIR)/$*.spef.log; exit 1; }
 
-$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.vcd $(POWER_DIR)/dq_quant.spef $(POWER_DIR)/dq_engine.spef $(GATE_TB)/power.tcl
+$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.vcd $(POWER_DIR)/dq_quant.spef $(POWER_DIR)/dq_engine.spef $(GATE_TB)/power.tcl \
+		$(GATE_TB)/power_instances.tcl
 	POWER_LIBS="$(GATE_LIBS)" POWER_TOP_NETLIST=$(GATE_NETLIST_dq_quant) POWER_ENGINE_NETLIST=$(GATE_NETLIST_dq_engine) \
+	POWER_INSTANCES=$(POWER_DIR)/$*.instances.tsv \
 	POWER_CORE_PERIOD=$(CORE_PERIOD_PS) POWER_CFG_PERIOD=$(CFG_PERIOD_PS) \
 	POWER_TOP_SPEF=$(POWER_DIR)/dq_quant.spef POWER_ENGINE_SPEF=$(POWER_DIR)/dq_engine.spef \
 	POWER_PROPAGATED=$$(grep -q "clock tree" $(POWER_DIR)/dq_quant.spef.source && echo 1 || echo 0) \

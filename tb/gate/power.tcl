@@ -25,3 +25,8 @@ report_activity_annotation
 # groups and total, in W
 report_power
 report_power -format json -digits 6 > $::env(POWER_RESULT)
+
+# instance listing for the power report
+if { [info exists ::env(POWER_INSTANCES)] } {
+  source [file join [file dirname [info script]] power_instances.tcl]
+}
