@@ -78,3 +78,24 @@ ratio is 100% and the check must fail.
 The simulation has no delays, so glitches carry no power here. They add mostly
 to the full-load run, so against a timed simulation the ratios read somewhat
 high.
+
+## Power report
+
+Each power run also writes an instance listing from its own OpenSTA session
+(`power_instances.tcl`): every leaf instance of the top and of the four
+engines with its power, the flags that place it in `report_power`'s groups,
+and the annotation of its pins. `power_report.py` splits the listing into
+clock tree, registers, combinational logic and clock gates, per level and for
+the whole block, with the macros beside them, and writes the page on power in
+the documentation. The run and commit of the databases are named on the
+command line, since the build folder does not record them:
+
+    make power-report POWER_RUN=R08 POWER_COMMIT=60c8441
+
+The report fails, and writes nothing, when a run, a listing or a log is
+missing or cannot be read, when a level lacks a kind of cell, when a listing
+does not add up to its session's groups within 0.01% or disagrees with its
+count of annotated pins, and when fewer than 95% of the pins, clock pins
+included, have an activity from the dump. `make power-report-broken` drops
+`u_engine3` from the one-engine listing, then takes the engines' activity out
+of the workload listing and its log, and both must be refused.
