@@ -399,6 +399,25 @@ table, enable) and its table state are also outside the root gate, on leaf
 gates that open on an update, so an idle engine never misses one and a pass
 does not open the root gate. Under 3% of flops are ungated.
 
+Power targets
+~~~~~~~~~~~~~
+
+The gating above carries two targets on standard-cell power, both measured
+from gate-level activity of the final netlists against the full-load run
+(``test=workload``). Macro power is reported beside them but is not part of
+either ratio.
+
+============  ==================================================  ==============================
+case          activity                                            standard-cell power
+============  ==================================================  ==============================
+idle          clock running, no valid input, tables loaded        at most 15% of full load
+              (``test=idle``)
+partial load  one engine busy, three idle (``test=one_engine``)   at most 40% of full load
+============  ==================================================  ==============================
+
+An encoder often has too few blocks in flight to fill all four engines, which
+is why the partial-load case is judged.
+
 Scan
 ~~~~
 

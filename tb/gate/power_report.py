@@ -468,7 +468,8 @@ def render(runs, arguments, corner, adders, wiring):
     out.append(paragraph(
         f"Idle power must be at most {100 * limits['idle']:.0f}%, and the power with one engine busy at most "
         f"{100 * limits['one_engine']:.0f}%, of full-load power, on standard-cell power and on total power "
-        f"alike. ``make power-ratios`` judges both from the same runs."))
+        f"alike (Adularia-DQ quantizer specification, Power targets). ``make power-ratios`` judges both from "
+        f"the same runs."))
     rows = []
     for name, run in runs.items():
         cells = run["groups"]["Total"] - run["groups"]["Macro"]
