@@ -70,6 +70,8 @@ set engines [require FLAT_ENGINES]
 set engine_spef [optional FLAT_ENGINE_SPEF ""]
 set top_spef [optional FLAT_TOP_SPEF ""]
 set period_divisor [optional FLAT_PERIOD_DIVISOR 1]
+set port_reference [optional FLAT_PORT_REFERENCE top]
+set macro_cells [require FLAT_MACRO_CELLS]
 set ::clock_tree_built [optional FLAT_CLOCK_TREE_BUILT 1]
 
 set parasitics [expr {$engine_spef ne "" || $top_spef ne ""}]
@@ -78,6 +80,9 @@ if {$parasitics && ($engine_spef eq "" || $top_spef eq "")} {
 }
 foreach file [concat $libraries [list $engine_netlist $top_netlist $sdc] $engine_spef $top_spef] {
   if {![file readable $file]} { error "flat_timing: cannot read $file" }
+}
+if {$port_reference ni {top every}} {
+  error "flat_timing: FLAT_PORT_REFERENCE is $port_reference, not top or every"
 }
 file delete $report $summary
 set started [clock seconds]
@@ -159,12 +164,92 @@ if {[llength $gates]} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 
-read_sdc $sdc
+# port reference
+# The constraints count every port delay from the register nearest the mean clock
+# arrival (at_mean_arrival). Sign-off takes that mean on the top's own layout, where
+# the engines and the context buffers are macros. In this netlist the engines' flops
+# are registers as well and pulled the mean about 110 ps early at SS, so each time the
+# constraints source the helper, its register list is cut to the top's own flops.
+# FLAT_PORT_REFERENCE=every keeps every register, for the broken-input test.
+foreach cell $macro_cells {
+  if {![llength [get_lib_cells -quiet */$cell]]} { error "flat_timing: no Liberty cell for the macro $cell" }
+}
+set top_registers {}
+
+proc top_register_latencies {{skip {}}} {
+  set found {}
+  set ::top_registers {}
+  dict for {clock pins} [::clock_arrival::every_register_latency [concat $skip $::macro_cells]] {
+    set dropped 0
+    dict for {pin corners} $pins {
+      if {[lindex [split [sta::get_full_name $pin] /] 0] in $::engines} {
+        incr dropped
+      } else {
+        dict set found $clock $pin $corners
+      }
+    }
+    set kept [expr {[dict exists $found $clock] ? [dict size [dict get $found $clock]] : 0}]
+    dict set ::top_registers $clock [list $kept $dropped]
+  }
+  return $found
+}
+
+proc cut_to_top_registers {command code result op} {
+  if {$code != 0 || [info commands ::clock_arrival::latencies] eq ""} return
+  if {[interp alias {} ::clock_arrival::latencies] ne ""} return
+  if {[info commands ::clock_arrival::every_register_latency] ne ""} {
+    rename ::clock_arrival::every_register_latency {}
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::every_register_latency
+  interp alias {} ::clock_arrival::latencies {} top_register_latencies
+}
+
+if {$port_reference eq "top"} {
+  trace add execution source leave cut_to_top_registers
+}
+try {
+  read_sdc $sdc
+} finally {
+  trace remove execution source leave cut_to_top_registers
+}
 
 # Each engine's survivor ring macros have a typical view only. The engine's own
 # constraints derate them by 10% at every corner, and the top's do not name them.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# Once the tree is built, the reference of each clock must be one of the top's own
+# flops, counted by the cut above. Ideal clocks have no reference pin.
+set reference_rows {}
+set reference_failures {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set references [array names ::clock_arrival::chosen "$name,*"]
+  if {!$::clock_tree_built} {
+    lappend reference_rows [format "%-10s %10s  ideal clock, no reference pin" $name ""]
+    continue
+  }
+  if {[llength $references] != 1} {
+    lappend reference_failures "port reference of $name: [llength $references] pins chosen"
+  }
+  if {$port_reference eq "top"} {
+    lassign [expr {[dict exists $top_registers $name] ? [dict get $top_registers $name] : {0 0}}] kept dropped
+    set registers "$kept of the top, $dropped in the engines left out"
+    if {!$kept} {
+      lappend reference_failures "port reference of $name: no register of the top counted"
+    }
+    foreach key $references {
+      set pin $::clock_arrival::chosen($key)
+      if {[lindex [split [get_full_name $pin] /] 0] in $engines || [get_property [$pin instance] ref_name] in $macro_cells} {
+        lappend reference_failures "port reference of $name at [get_full_name $pin], not a flop of the top"
+      }
+    }
+  } else {
+    set registers "every register"
+  }
+  set pins [lmap key $references { get_full_name $::clock_arrival::chosen($key) }]
+  lappend reference_rows [format "%-10s %10.2f  %-s\n%-10s %10s  %s" $name [mean_clock_arrival $name] [join $pins {, }] "" "" $registers]
+}
 
 # A divisor above 1 shortens every clock, to prove that a miss fails the run.
 # Redefining a clock keeps its uncertainty and the port delays that name it.
@@ -281,6 +366,7 @@ if {$untimed_endpoints || $unclocked_pins} {
 if {[llength $missing]} {
   lappend failures "no timed path across [join $missing {, }]"
 }
+set failures [concat $failures $reference_failures]
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 
 # report
@@ -307,6 +393,9 @@ foreach failure $failures {
 write_report [format "\n%-6s %12s %12s %12s" check "worst slack" TNS violating]
 write_report [format "%-6s %12.2f %12.2f %12d" setup $setup_slack $setup_tns $setup_count]
 write_report [format "%-6s %12.2f %12.2f %12d" hold $hold_slack $hold_tns $hold_count]
+write_report [format "\nPort reference, the register nearest the mean clock arrival\n\n%-10s %10s  %s" \
+  clock mean "reference pin and the registers counted"]
+write_report [join $reference_rows \n]
 write_report [format "\nWorst slack across each engine boundary\n\n%-12s %-9s %10s %10s" engine pins setup hold]
 write_report [join $copy_rows \n]
 write_report [format "\nWorst slack at each engine port over the copies\n\n%-18s %-9s %10s %-10s %10s %-10s" \

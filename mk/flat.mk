@@ -28,6 +28,10 @@ endif
 # Set to 10 to shorten every clock tenfold.
 FLAT_PERIOD_DIVISOR ?= 1
 
+# The port delays count from the mean clock arrival at the top's own flops, as in
+# sign-off. With every, the engines' flops count too, for the broken-input test.
+FLAT_PORT_REFERENCE ?= top
+
 # Liberty as the flow reads it: the platform's list of each corner for the
 # flow's flavors, and the macros' typical views, which the constraints derate.
 FLAT_PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -36,6 +40,7 @@ flat_platform_list = $(shell printf 'include $$(PLATFORM_DIR)/config.mk\nlist:\n
 	env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -s --no-print-directory -f - \
 	PLATFORM_DIR=$(FLAT_PLATFORM) ASAP7_USE_VT="$(FLAT_FLAVORS)" list)
 FLAT_MACRO_LIBS = $(FLAT_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib $(FLAT_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+FLAT_MACRO_CELLS = $(basename $(notdir $(FLAT_MACRO_LIBS)))
 FLAT_LIBS_slow = $(call flat_platform_list,WC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)
 FLAT_LIBS_fast = $(call flat_platform_list,BC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS)
 
@@ -95,6 +100,7 @@ $(addprefix flat-session-,$(FLAT_SESSIONS)): flat-session-%:
 	FLAT_TOP_SPEF=$(subst %,$(call flat_kit_corner,$(call flat_corner,$*)),$(FLAT_TOP_SPEF)) \
 	FLAT_SDC=constraints/dq_quant_$(call flat_mode,$*).sdc FLAT_ENGINES="$(FLAT_ENGINES)" \
 	FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) FLAT_PERIOD_DIVISOR=$(FLAT_PERIOD_DIVISOR) \
+	FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) FLAT_MACRO_CELLS="$(FLAT_MACRO_CELLS)" \
 	FLAT_REPORT=$(FLAT_OUT)/$*.rpt FLAT_SUMMARY=$(FLAT_OUT)/$*.line \
 	sta -no_init -no_splash -threads 1 -exit flow/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 \
 	|| { rm -f $(FLAT_OUT)/$*.line; echo "flat: $* stopped, see $(FLAT_OUT)/$*.log"; exit 1; }
