@@ -50,21 +50,39 @@ FLAT_PHYSICAL_CELLS := TAPCELL* FILLER* DECAP*
 # Set by the caller of flat-run.
 FLAT_OUT ?= $(FLAT_DIR)
 
-.PHONY: flat-timing flat-timing-broken flat-run flat-netlists $(addprefix flat-session-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-timing-broken flat-broken-periods flat-broken-reference flat-run flat-netlists $(addprefix flat-session-,$(FLAT_SESSIONS))
 
 flat-timing: ## flat setup and hold of dq_quant with the engine netlists, both modes at both corners
 	@$(MAKE) --no-print-directory flat-run FLAT_OUT=$(FLAT_DIR)
 
-# Every session must run and fail setup, so a crash does not count as the expected failure.
-flat-timing-broken: ## flat timing must fail with every clock ten times faster
-	@$(MAKE) --no-print-directory flat-run FLAT_OUT=$(FLAT_DIR)/broken FLAT_PERIOD_DIVISOR=10; \
-	status=$$?; \
-	caught=$$(grep -l '^FAIL .* setup: worst slack' $(addprefix $(FLAT_DIR)/broken/,$(addsuffix .rpt,$(FLAT_SESSIONS))) 2>/dev/null | wc -l); \
+# Every session of a broken run must run and fail its check, so a crash does not
+# count as the expected failure. The first run makes every clock ten times faster
+# and must fail setup. The second counts the port delays from the mean over every
+# register, the engines' flops among them, and must fail hold on a path from an
+# input port. The engine's own hold misses at FF do not count for it.
+flat_expect_failure = status=$$?; caught=0; \
+	for report in $(addprefix $(1)/,$(addsuffix .rpt,$(FLAT_SESSIONS))); do \
+	  grep -q '^FAIL .* $(2): worst slack' $$report 2>/dev/null || continue; \
+	  $(if $(4),awk '/^10 worst $(2) paths$$/ { found = 1; next } found && /^Startpoint:/ { print; exit }' $$report | grep -q '$(4)' || continue;) \
+	  caught=$$((caught + 1)); \
+	done; \
 	if [ $$status -ne 0 ] && [ $$caught -eq $(words $(FLAT_SESSIONS)) ]; then \
-	  echo "flat-timing-broken: every session failed setup, as it must"; \
+	  echo "flat-timing-broken: $(3), every session failed $(2), as it must"; \
 	else \
-	  echo "flat-timing-broken: exit $$status, setup failed in $$caught of $(words $(FLAT_SESSIONS)) sessions"; exit 1; \
+	  echo "flat-timing-broken: $(3), exit $$status, $(2) failed in $$caught of $(words $(FLAT_SESSIONS)) sessions"; exit 1; \
 	fi
+
+flat-timing-broken: ## flat timing must fail with every clock ten times faster, and with the port reference over every register
+	@$(MAKE) --no-print-directory flat-broken-periods
+	@$(MAKE) --no-print-directory flat-broken-reference
+
+flat-broken-periods:
+	@$(MAKE) --no-print-directory flat-run FLAT_OUT=$(FLAT_DIR)/broken FLAT_PERIOD_DIVISOR=10; \
+	$(call flat_expect_failure,$(FLAT_DIR)/broken,setup,clocks ten times faster)
+
+flat-broken-reference:
+	@$(MAKE) --no-print-directory flat-run FLAT_OUT=$(FLAT_DIR)/broken_reference FLAT_PORT_REFERENCE=every; \
+	$(call flat_expect_failure,$(FLAT_DIR)/broken_reference,hold,reference over every register,input port)
 
 flat-run:
 	rm -rf $(FLAT_OUT)
