@@ -41,7 +41,9 @@ The SDC sets ``set_propagated_clock`` once ``::clock_tree_built`` is 1, and ever
 port budget counts from the mean clock arrival at the registers
 (``at_mean_arrival``). The flow must read the SDC again after the clock tree,
 with ``::clock_tree_built`` set, so that the reference pin follows the built
-tree.
+tree. Sign-off takes the top's mean on a layout where the engines and the
+context buffers are macros, so the top's budgets count from its own flops. The
+flat timing of the top leaves out the engines' registers for the same reason.
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries 10 fF.
 When the flow writes the engine's timing views it sets ``DQ_TIMING_VIEWS``, and

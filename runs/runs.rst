@@ -168,3 +168,14 @@ the stale pending row of the record itself, 25 checks passed).
      - not reached
      - not read
      - r11_top_port_buffers.rst
+   * - R12
+     - dq_quant, flat with the engines
+     - 99abdbb (flat-timing script), on R08's final databases
+     - flat timing, both modes at SS and FF
+     - -32.7 (lane inputs)
+     - -352.2
+     - -3.5 (the engine's own)
+     - not run
+     - not run
+     - not read
+     - r12_flat_timing_ports.rst

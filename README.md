@@ -49,7 +49,7 @@ whole run.
 | power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 72.0 mW | R08 |
 | static IR drop | 1.5% per level, 3% in all | engine 0.91%, top 1.18% | R08 |
 | DRC, LVS | clean | clean at both levels | R08 |
-| flat timing, both modes | 0 at SS and FF | setup -0.39 ps at SS (the engine's own path, in each copy); hold -41.6 ps at SS, -42.0 ps at FF (top inputs, worst `scan_in[16]` into `u_config`, then `ctx_data` into `u_context.write_word`) | R08, `make flat-timing` |
+| flat timing, both modes | 0 at SS and FF | setup -32.7 ps at SS (lane inputs `coef_last` and `coef_ctx` into each engine), hold +16.4 ps at SS and -3.5 ps at FF (the engine's own two endpoints) | R12 on R08's databases, `make flat-timing` |
 | scan chains | shift through every chain | all 19 chains of the block pass (16 of 1,179 to 1,180 flops in the engines, 3 in the top) | R08, `make scan-sim` |
 | idle power | at most 15% of full load | 10.2% of standard-cell power, 12.0% of all power (4.49 mW of 43.96 mW in cells) | R08, `make power-ratios` |
 | one engine busy | at most 40% of full load | 30.6% of standard-cell power, 33.0% of all power | R08, `make power-ratios` |
@@ -94,9 +94,12 @@ Open, each listed with its figure in `signoff/pending`:
 - Eleven pins of the top exceed 320 ps of slew at SS, worst 388.2 ps. The worst
   of them drive the `tbl_data` bus, which runs from the shared part to all four
   engines (R08).
-- Flat timing misses hold by about 42 ps on top input ports (`scan_in[16]`
-  into `u_config`, `ctx_data` into `u_context.write_word`), and setup by the
-  engine's own 0.4 ps (R08).
+- Flat timing misses setup by 32.7 ps at SS on the lane inputs into the
+  engines (R12). The top's sign-off reads +7.7 ps and more on the same paths,
+  because the setup checks of the engine's views carry no on-chip variation.
+  The hold misses of R08 on the top's input ports came from a port reference
+  taken over the engines' flops as well, and are gone. What remains of hold
+  is the engine's own 3.5 ps at FF.
 - Seven mutants of the top's draw survive, against a bar of four. None of them
   changes an output, as traced through the RTL and checked by a side-by-side
   simulation, which is not a proof. Two force carry-save bits below the bits
