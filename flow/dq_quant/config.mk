@@ -30,3 +30,13 @@ export DQ_PORT_CLOCKS = cfg_*:clk_cfg *:clk_core
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/place_pre.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/resize_pre.tcl
+
+# clock tree
+# The engines get a branch of their own after the tree is built, and the top's
+# tree is delayed until its registers are no earlier than the engines' at SS
+# and FF (cts_post.tcl).
+export PRE_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_post.tcl
+# mean clock latency from the engine's clock pin to its registers at SS and FF
+# (ps, R08, with the 40 and 25 ps of slew that the top's branch gives)
+export DQ_ENGINE_CLOCK_MEAN = 507 305
