@@ -38,5 +38,5 @@ export PRE_RESIZE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/resize_pre.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_post.tcl
 # mean clock latency from the engine's clock pin to its registers at SS and FF
-# (ps, R08, with the 40 and 25 ps of slew that the top's branch gives)
-export DQ_ENGINE_CLOCK_MEAN = 507 305
+# (ps, R08, timed from the pin with the 18 and 11 ps of slew that the top's branch gives)
+export DQ_ENGINE_CLOCK_MEAN = 504 304
