@@ -77,8 +77,24 @@ west edge is 4.32 um inside the core, behind the strip of rows that holds those
 buffers, so a west lane pays only for the buffer, a short route and the offset
 between the top's mean clock arrival and the engine's registers. We give that
 80 ps, so the engine keeps 1176 - 550 - 35 = 591 ps from its pin to the skid
-register and its clock-gate enable. A level leaves the engine's east edge and
-crosses the shared column to the top's east edge, which costs a repeated route
+register and its clock-gate enable.
+
+The offset is set by the top's clock tree. The engines hang on a branch of
+their own, and a chain of buffers at the root of the top's tree delays the top's
+registers until their mean arrival is no earlier than the mean of the engines'
+registers, at SS and at FF. The engines' mean is their clock pin's arrival plus
+the mean latency inside the engine from that pin, which the top's flow takes
+from ``DQ_ENGINE_CLOCK_MEAN`` (504 ps at SS and 304 ps at FF, the engine of R08
+timed from its pin with the slew of the top's branch). The view does not carry
+that mean. Its ``max_clock_tree_path`` is the latest register, and the stock
+tree builder balanced the top to it, 110 to 130 ps late at SS (run R12). The top
+must not lead at either corner, because every minimum budget is 0 on both
+sides, so a lead would come straight off the hold of the lane and shared
+inputs. It may lag by up to one chain buffer (about 22 ps at SS), which comes
+out of the 80 ps with the buffer (about 19 ps) and the route. The figure must
+be measured again whenever the engine's tree changes.
+
+A level leaves the engine's east edge and crosses the shared column to the top's east edge, which costs a repeated route
 and the port buffer. We give that 120 ps, so the engine keeps
 1176 - 650 - 35 = 491 ps from the east port register's clock pin to its own
 pin.

@@ -168,3 +168,14 @@ the stale pending row of the record itself, 25 checks passed).
      - not reached
      - not read
      - r11_top_port_buffers.rst
+   * - R12
+     - dq_quant
+     - 7a7cc44 (engine clock branch), on R11's placed top and R08's engine
+     - global route
+     - +14.8 (flow's estimate); lane inputs +103.1
+     - 0 (flow's estimate)
+     - +8.0 (flow's estimate)
+     - 0
+     - not reached
+     - 17,301 standard cells
+     - r12_top_clock_tree.rst

@@ -89,8 +89,10 @@ Open, each listed with its figure in `signoff/pending`:
   `make check-floorplan` and an early sign-off run, and taken to global
   route (R11), where the lane
   inputs pay for the buffer: the flow's estimate of setup went from -10.5 ps
-  to -25.3 ps on `coef_ctx` into the engines. The lane budget between the
-  levels is to be set again before the top is routed and signed off.
+  to -25.3 ps on `coef_ctx` into the engines. The top's tree now gives the
+  engines a branch of their own and puts the top's registers on the engines'
+  register mean (R12): at global route the lane inputs keep +103 ps, and the
+  flow reads no setup miss. Detailed route and sign-off have not been run on it.
 - Eleven pins of the top exceed 320 ps of slew at SS, worst 388.2 ps. The worst
   of them drive the `tbl_data` bus, which runs from the shared part to all four
   engines (R08).
