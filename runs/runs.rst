@@ -179,3 +179,14 @@ the stale pending row of the record itself, 25 checks passed).
      - not run
      - not read
      - r12_flat_timing_ports.rst
+   * - R13
+     - dq_quant
+     - 7a7cc44 (engine clock branch), on R11's placed top and R08's engine
+     - global route
+     - +14.8 (flow's estimate); lane inputs +103.1
+     - 0 (flow's estimate)
+     - +8.0 (flow's estimate)
+     - 0
+     - not reached
+     - 17,301 standard cells
+     - r13_top_clock_tree.rst
