@@ -67,8 +67,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # ECO on the routed database: leaf clock nets wider than this (um) are split
 export ECO_LEAF_SPAN = 50
 
-# Timing ECO after it, on the routed parasitics (ps). It leaves 5 ps because the
-# repair does not see the parasitics of the nets that it adds.
+# Timing ECO after it, on the routed parasitics (ps). Hold keeps 5 ps for the 4
+# to 6 ps that flat timing loses against a level timed alone.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
 

@@ -1,5 +1,9 @@
-# Timing ECO on the routed database: hold buffers and setup repair, with only
-# the new and resized cells placed and their nets routed again
+# Timing ECO on the routed database: threshold-voltage twins only
+#
+# ASAP7's L, R and SL cells of one size share every pin and mask shape but the
+# threshold implant (their LEF and GDS compared alike), so a swap keeps the
+# routing as it is and needs no router. Setup misses get faster twins, hold
+# misses slower twins on their data path, and no cell is added or moved.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -11,119 +15,146 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(DQ_SDC_FILE)
 source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
 
-# The clock ECO's extraction, for each corner: read once, the fast corner kept
-# the slow corner's wires and hold read several ps off.
+# The clock ECO's extraction, read for each corner, since with one read the
+# fast corner kept the slow corner's wires.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(DQ_ECO_SPEF)
 }
 
 puts "eco timing: before"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
 
-# cells as routed, fillers aside
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+# setup slack that a cell must keep before it is slowed for hold (ps)
+set setup_guard 30
 
-# The router's database callbacks fire on every edit, so its state must exist
-# before the repair.
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-
-# nothing to mend
-set edited 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
-    incr edited
-  }
-}
-if { $edited == 0 } {
-  puts "eco timing: no cell added or resized, the database passes through"
-  file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)
-  file mtime $::env(DQ_ECO_OUTPUT) [clock seconds]
-  exit
-}
-
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-       && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# every net on a new, resized or moved cell is routed again
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location
-    if { $master == [[$inst getMaster] getName] && $location == [$inst getLocation] } {
-      continue
-    }
-    incr changed
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco timing: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
 set masters [dict create]
 foreach inst [$block getInsts] {
-  if { ![dict exists $before [$inst getName]] } {
-    dict incr masters [[$inst getMaster] getName]
-  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-dict for {master count} $masters {
-  puts "eco timing: added $count $master"
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_timing_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-if { ![design_is_routed] } {
-  utl::error FLW 951 "unrouted nets after the timing ECO"
-}
-write_db $::env(DQ_ECO_OUTPUT)
 
-# after, extracted once the database is written, since extraction rewrites the wires
-puts "eco timing: after"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_timing.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_timing.spef
+# name of the twin one threshold slower or faster, or empty
+proc dq_twin {master direction} {
+  set flavors {SL L R}
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor] } {
+    return ""
+  }
+  set index [expr { [lsearch $flavors $flavor] + ($direction eq "slower" ? 1 : -1) }]
+  if { $index < 0 || $index >= [llength $flavors] } {
+    return ""
+  }
+  set twin "$stem[lindex $flavors $index]"
+  if { [[ord::get_db] findMaster $twin] eq "NULL" } {
+    return ""
+  }
+  return $twin
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+
+# The global router's database callbacks fire on every swap and crash without
+# its state (GRT addDirtyNet), so the state is built first. No net is routed
+# again, since no pin moves.
+global_route -start_incremental
+
+# Path ends from find_timing_paths crash on their properties in this build
+# (sta::Path::vertex), so the paths are read back from report_checks.
+proc dq_report {args} {
+  sta::redirect_string_begin
+  report_checks {*}$args
+  return [sta::redirect_string_end]
+}
+
+proc dq_object {name} {
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set port [get_ports -quiet $pattern]
+  if { $port ne "" } {
+    return $port
+  }
+  return [get_pins $pattern]
+}
+
+# hold: on each path under the margin, the driver with the most setup slack
+# gets its slower twin, one cell a path and round
+set slowed 0
+for { set round 1 } { $round <= 8 } { incr round } {
+  set plan {}
+  set chosen [dict create]
+  set ends [dq_report -path_delay min -format end -group_path_count 1000 -endpoint_path_count 1 \
+              -slack_max $hold_margin -digits 2]
+  foreach line [split $ends "\n"] {
+    if { ![regexp {^(\S+) .*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack] } {
+      continue
+    }
+    set path [dq_report -path_delay min -to [dq_object $endpoint] -digits 2]
+    set best ""
+    set best_slack $setup_guard
+    foreach row [split [lindex [split [string map {"data arrival time" \x01} $path] \x01] 0] "\n"] {
+      if { ![regexp {\s[\^v] (\S+)/(\S+) \((\S+)\)$} $row -> name pin_name master] } {
+        continue
+      }
+      set pin [dq_object "$name/$pin_name"]
+      if { [get_property $pin direction] ne "output" || [dict exists $chosen $name] } {
+        continue
+      }
+      set twin [dq_twin $master slower]
+      if { $twin eq "" } {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if { $setup > $best_slack } {
+        set best $name
+        set best_twin $twin
+        set best_slack $setup
+      }
+    }
+    if { $best ne "" } {
+      dict set chosen $best 1
+      lappend plan [list $best $best_twin $endpoint $slack $best_slack]
+    }
+  }
+  if { [llength $plan] == 0 } {
+    break
+  }
+  foreach step $plan {
+    lassign $step name twin endpoint slack setup
+    puts [format "eco timing: hold %s %s ps, %s to %s (setup slack %s ps)" $endpoint $slack $name $twin $setup]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $twin
+    incr slowed
+  }
+}
+puts "eco timing: $slowed cells slowed for hold"
+
+# setup
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -verbose
+
+puts "eco timing: after"
+report_worst_slack -max -digits 2
+report_worst_slack -min -digits 2
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+
+# every change is a twin in place
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $masters $name] } {
+    utl::error FLW 954 "eco timing: $name was added"
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if { $before ne $after } {
+    if { [regsub {_(SL|L|R)$} $before ""] ne [regsub {_(SL|L|R)$} $after ""] } {
+      utl::error FLW 955 "eco timing: $name went from $before to $after, which is not a twin"
+    }
+    puts "eco timing: $name $before -> $after"
+    incr swapped
+  }
+}
+if { [dict size $masters] != [llength [$block getInsts]] } {
+  utl::error FLW 956 "eco timing: cells were removed"
+}
+puts "eco timing: $swapped cells swapped to a twin, none added or moved"
+
+write_db $::env(DQ_ECO_OUTPUT)

@@ -130,6 +130,9 @@ views-engine: $(VIEWS_FINAL)/dq_engine.lef ## abstract LEF and Liberty per corne
 
 synth-top: $(TOP_DIR)/synth.v ## synthesize dq_quant with the engines as black boxes
 
+# read by the clock-tree hooks only, so placement does not rerun for them
+TOP_CTS_ONLY := DQ_ENGINE_CLOCK_MEAN
+
 $(TOP_DIR)/stamps/synth: FORCE
 	$(call need_sdc,$(TOP_SDC))
 	@$(call stamp,dq_quant,$(TOP_SDC),synth,,SDC_FILE ADDITIONAL_LEFS POST_SYNTH_TCL)
@@ -143,14 +146,14 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(VIEWS_PLACED)/dq_engine.lef FORCE
-	@$(call stamp,dq_quant,$(TOP_SDC),floorplan,$(TOP_DIR)/synth.v flow/scan_swap.tcl)
+	@$(call stamp,dq_quant,$(TOP_SDC),floorplan,$(TOP_DIR)/synth.v flow/scan_swap.tcl,$(TOP_CTS_ONLY))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	echo "# read after the scan swap" > $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,dq_quant,$(TOP_SDC)) do-1_synth do-floorplan
 
 $(TOP_DIR)/stamps/place: $(TOP_RESULTS)/2_floorplan.odb FORCE
-	@$(call stamp,dq_quant,$(TOP_SDC),place,$(TOP_DIR)/stamps/floorplan)
+	@$(call stamp,dq_quant,$(TOP_SDC),place,$(TOP_DIR)/stamps/floorplan,$(TOP_CTS_ONLY))
 
 place-top: $(TOP_DIR)/placed.odb ## place dq_quant on the engine views, checked after global placement
 
@@ -253,7 +256,7 @@ $(2)/routed.odb: $(2)/stamps/route
 	$$(call orfs_late,$(1),$(4)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(3)/5_route.odb $$@
 
-# The ECO reads the routed database and writes the one that fill and GDS start from.
+# The clock ECO reads the routed database.
 $(2)/stamps/eco: $(2)/routed.odb FORCE
 	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl) CORNERS=typical
 
@@ -262,9 +265,8 @@ $(2)/eco.odb: $(2)/stamps/eco
 	$$(call orfs_late,$(1),$(4)) CORNERS=typical run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		DQ_ECO_INPUT=$(ROOT)/$(2)/routed.odb DQ_ECO_OUTPUT=$(ROOT)/$$@
 
-# Hold buffers and setup repair on the clock ECO's extraction, with only the nets
-# that they touch routed again. Not yet in the chain to GDS: its detailed route
-# did not converge (run R10).
+# Threshold-voltage twins for the last setup and hold misses, on the clock ECO's
+# extraction. Fill and GDS start from its database.
 $(2)/stamps/eco_timing: $(2)/eco.odb FORCE
 	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl)
 
@@ -273,12 +275,12 @@ $(2)/timed.odb: $(2)/stamps/eco_timing
 	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
 		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_OUTPUT=$(ROOT)/$$@
 
-$(2)/stamps/final: $(2)/eco.odb $(6) FORCE
-	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
+$(2)/stamps/final: $(2)/timed.odb $(6) FORCE
+	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco_timing) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
 
 $(2)/final.gds: $(2)/stamps/final
 	rm -f $$@
-	cp $(2)/eco.odb $(3)/5_route.odb
+	cp $(2)/timed.odb $(3)/5_route.odb
 	$$(call orfs_late,$(1),$(4)) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6)) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(3)/6_final.odb $(2)/final.odb
