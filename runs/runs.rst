@@ -190,3 +190,36 @@ the stale pending row of the record itself, 25 checks passed).
      - not reached
      - 17,301 standard cells
      - r13_top_clock_tree.rst
+   * - R14
+     - dq_quant
+     - 6319799 (engine power named), on R08's final top
+     - sign-off power and IR drop
+     -
+     -
+     -
+     -
+     -
+     - IR drop 1.18% with the engines loaded
+     - r14_top_ir_engines.rst
+   * - R15
+     - dq_engine
+     - 5722515 (twin ECO), on R08's routed engine
+     - timing ECO, flow's extraction
+     - +13.08
+     - 0
+     - +5.05
+     - 0
+     - unchanged (no routing)
+     - 8 cells swapped
+     - r15_engine_timing_eco.rst
+   * - R16
+     - dq_engine
+     - 5722515 plus a traceback region (not landed)
+     - global route, stopped on overflow
+     - -10.3 placed; +5.5 after the tree
+     - -42.1 placed
+     - not read
+     - over 100 extra iterations
+     - not reached
+     - placed HPWL 196,715 um
+     - r16_traceback_region.rst
