@@ -49,7 +49,8 @@
   "bench": {
     "top": "dq_quant_tb",
     "files": [
-      "tb/dq_quant_tb.sv"
+      "tb/dq_quant_tb.sv",
+      "tb/dq_gate_checks.sv"
     ],
     "inc": [],
     "data": [

@@ -38,7 +38,8 @@
       "rtl/dq_config.sv",
       "rtl/dq_context.sv",
       "rtl/dq_quant.sv",
-      "tb/dq_quant_tb.sv"
+      "tb/dq_quant_tb.sv",
+      "tb/dq_gate_checks.sv"
     ],
     "inc": [],
     "data": [
