@@ -49,8 +49,7 @@
   "bench": {
     "top": "dq_quant_tb",
     "files": [
-      "tb/dq_quant_tb.sv",
-      "tb/dq_gate_checks.sv"
+      "tb/dq_quant_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -38,8 +38,7 @@
       "rtl/dq_config.sv",
       "rtl/dq_context.sv",
       "rtl/dq_quant.sv",
-      "tb/dq_quant_tb.sv",
-      "tb/dq_gate_checks.sv"
+      "tb/dq_quant_tb.sv"
     ],
     "inc": [],
     "data": [

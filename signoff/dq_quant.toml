@@ -39,6 +39,15 @@ modes = ["shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# The clock-gate rules bind into the gate cells, which the main bench may not do
+# because it also runs on the netlists, so they run as a bench of their own on
+# the RTL, with the main bench's runs.
+[[extra_bench]]
+top = "dq_quant_tb"
+files = ["tb/dq_quant_tb.sv", "tb/dq_gate_checks.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=one_engine", "+test=reset_core", "+test=reset_cfg", "+test=config",
+            "+test=context", "+test=corners", "+test=groups +seed=3", "+test=protocol", "+test=ties"]
+
 [power]
 workload = "test=workload"
 
