@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_STEPS := test-model bench-engine bench-top xcheck xcheck-broken place-engine early-engine synth-top early-top check-floorplan check-floorplan-broken check-gating check-gating-bypassed
+CI_STEPS := test-model bench-engine bench-top gate-rules-broken xcheck xcheck-broken place-engine early-engine synth-top early-top check-floorplan check-floorplan-broken check-gating check-gating-bypassed
 
 # Every step runs even after a failure, so one landing shows all that is broken.
 .PHONY: ci
