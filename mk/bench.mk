@@ -6,7 +6,8 @@ GATE_RULES_MODELS := models/fakeram_256x64.v models/fakeregfile_64x64.v tb/cells
 GATE_RULES_BENCH := tb/dq_quant_tb.sv tb/dq_gate_checks.sv tb/dq_gate_faults.sv
 
 # fault, the run that meets it, and the start of the rule's message
-GATE_FAULTS := reset:workload:closed.during.core.reset \
+GATE_FAULTS := census:protocol:clock-gate.rules.found \
+	reset:workload:closed.during.core.reset \
 	idle:idle:open.in.idle \
 	stage:one_engine:opened.for.cycle.3.with.no.coefficient \
 	lambda_row:one_engine:opened.with.no.write \
@@ -46,7 +47,7 @@ gate-rules-broken: $(GATE_RULES_DIR)/bench ## the bench's clock-gate rules must 
 		log=$(GATE_RULES_DIR)/$$fault.log; \
 		$< +test=$$test +gate_fault=$$fault +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
 		line=$$(grep -m1 "^BENCH FAIL" $$log); \
-		if echo "$$line" | grep -q ": $$rule"; then echo "gate-rules-broken: $$fault: $$line"; \
+		if echo "$$line" | grep -q "$$rule"; then echo "gate-rules-broken: $$fault: $$line"; \
 		else echo "gate-rules-broken: $$fault: expected '$$rule', got '$${line:-no failure}'"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then exit 1; fi; \

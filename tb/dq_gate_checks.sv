@@ -129,6 +129,24 @@ package dq_gate_rules;
       return gates.size() - 1;
     endfunction
 
+    // The rules must find every gate that they name: twelve stage gates per
+    // engine, every rate-table row, and the 6 QSCALE and 64 LAMBDA rows with the
+    // engines' copies of the scale table.
+    static function string census();
+      int stages = 0;
+      int rate_rows = 0;
+      int config_rows = 0;
+      foreach (gates[id]) begin
+        if (gates[id].stage != NONE) stages++;
+        if (gates[id].rate_row) rate_rows++;
+        if (gates[id].config_row) config_rows++;
+      end
+      if (stages != LANES * 12 || rate_rows != LANES * TABLE_ROWS || config_rows != 6 + 64 + LANES * 6)
+        return $sformatf("clock-gate rules found %0d stage gates, %0d rate-table rows and %0d configuration rows of %0d, %0d and %0d among %0d gates",
+                         stages, rate_rows, config_rows, LANES * 12, LANES * TABLE_ROWS, 6 + 64 + LANES * 6, gates.size());
+      return "";
+    endfunction
+
     // one core cycle of one gate, in the middle of the cycle
     static function void judge(input int id, input logic enable, input logic [LANES-1:0] levels,
                                input logic [LANES-1:0] firsts, input logic presented);
@@ -183,6 +201,13 @@ module dq_gate_status;
 
   // a failure in the last half cycle would otherwise follow BENCH PASS unseen
   final if (gate_rules::failure != "" && !reported) $display("BENCH FAIL %s", gate_rules::failure);
+
+  initial begin
+    string missing;
+    @(posedge dq_quant_tb.clk_core);
+    missing = gate_rules::census();
+    if (missing != "") dq_quant_tb.fail(missing);
+  end
 
   always @(posedge dq_quant_tb.clk_core) begin
     if (gate_rules::failure != "" && !reported) begin

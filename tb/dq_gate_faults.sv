@@ -21,6 +21,9 @@ module dq_gate_faults;
     case (fault)
       "": ;
 
+      // a gate that the design does not have, so the rules miss one
+      "census": void'(dq_gate_rules::gate_rules::enroll("dq_quant_tb.dut.u_engine0.u_rate_table.g_row[99].u_gate.u_icg"));
+
       // a row gate that misses the reset
       "reset": begin
         force dq_quant_tb.dut.u_engine1.u_rate_table.g_row[14].u_gate.enable = 1'b0;
