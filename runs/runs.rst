@@ -168,3 +168,14 @@ the stale pending row of the record itself, 25 checks passed).
      - not reached
      - not read
      - r11_top_port_buffers.rst
+   * - R12
+     - dq_quant
+     - df8c390 (clock-gate rules as an extra bench)
+     - RTL checks only; mutants 27 of 30 and 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r12_gate_rules.rst

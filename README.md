@@ -25,8 +25,9 @@ figures are recorded in `runs/signoff.csv`. The top (`dq_quant`), built for
 the first time on engine views with wire delay, meets setup and hold in both
 modes at every corner. It ends SIGNOFF FAIL only on four pending rows that
 R08 itself cleared, and with those rows gone its open items are port buffers,
-the slew of one bus, the mutants of its draw, the engine below it and its
-record. Every miss is listed in `signoff/pending`. The RTL is frozen at commit
+the slew of one bus, the engine below it and its record. Its mutant draw
+passes since R12, but only with the bench of clock-gate rules, which a release
+leaves out. Every miss is listed in `signoff/pending`. The RTL is frozen at commit
 `ae09ac7` (Adularia-DQ quantizer specification). The figures below come from
 R08 (flow of `05b1b98`) unless a row names another source. The top's port
 buffers and the timing ECO stage landed after R08 and have not been through a
@@ -55,7 +56,7 @@ whole run.
 | one engine busy | at most 40% of full load | 30.6% of standard-cell power, 33.0% of all power | R08, `make power-ratios` |
 | line and branch coverage | 90% | 100% and 100% at both levels | R08 |
 | mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R08 |
-| mutants, top | 26 of 30 and 14 of 20 | 23 of 30 and 19 of 20 | R08 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R12 |
 
 ## Closed and open
 
@@ -67,7 +68,8 @@ the floorplan, power grid, scan insertion and placement of both levels, the
 clock trees with early SRAM clocks and split leaf nets, routing of both
 levels, a clock ECO stage on the routed database, `make signoff` from a clean
 clone through both levels, their sign-off runs and the project's checks (R08),
-the engine's recorded run, the top's timing on real engine views, a
+the engine's recorded run, the top's timing on real engine views, the
+clock-gate rules of the specification as an extra bench of the top (R12), a
 four-state run in Icarus, flat timing and gate-level scripts, and CI.
 
 Open, each listed with its figure in `signoff/pending`:
@@ -97,14 +99,14 @@ Open, each listed with its figure in `signoff/pending`:
 - Flat timing misses hold by about 42 ps on top input ports (`scan_in[16]`
   into `u_config`, `ctx_data` into `u_context.write_word`), and setup by the
   engine's own 0.4 ps (R08).
-- Seven mutants of the top's draw survive, against a bar of four. None of them
-  changes an output, as traced through the RTL and checked by a side-by-side
-  simulation, which is not a proof. Two force carry-save bits below the bits
-  that a branch cost drops, one inverts a context-RAM bit that the converter
-  never reads, and four let registers behind clock gates load, or miss a load,
-  in cycles where nothing reads them. No test can catch them, and sign-off's
-  prover reaches its time limit on each, at patience 3 and again at 20
-  (reasons in `signoff/pending`).
+- The top's mutant draw passes only with the clock-gate rules (27 of 30 and
+  20 of 20, R12). They bind into the gate cells, which sign-off refuses in the
+  main bench because it also runs on the netlists, so they are an extra bench
+  (`tb/README.md`). A release counts the main bench alone, and there the top
+  has 23 of 30 against 26. This has no row in `signoff/pending`, because a
+  run that is not a release passes the check. The three survivors left force
+  carry-save bits below the bits that a branch cost drops, or invert a
+  context-RAM bit that the converter never reads (R12 traces each).
 - The top's figures are not recorded, since its port buffers come next.
 - Detailed routing is the longest stage: 1 hour 19 minutes for the engine and
   1 hour 3 minutes for the top on 12 threads (R08), against 2 hours 14 minutes
@@ -130,7 +132,9 @@ The test command, which `.ci/run` calls:
 
 Other targets (`make help` lists them): `make model` regenerates the vectors,
 `make test-model` runs the model's unit tests, `make bench` runs the RTL checks
-of both levels, `make place-engine` and `make place-top` run the flow through
+of both levels, `make gate-rules` runs the bench with the clock-gate rules on
+the RTL and `make gate-rules-broken` shows each rule failing on a forced
+enable, `make place-engine` and `make place-top` run the flow through
 placement, `make final-engine` and `make final-top` run it to GDS through
 the clock tree, global route, detailed route and a clock ECO on the routed
 database (`make cts-engine`, `grt-engine`, `route-engine`, `eco-engine` and
