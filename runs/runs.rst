@@ -223,3 +223,14 @@ the stale pending row of the record itself, 25 checks passed).
      - not reached
      - placed HPWL 196,715 um
      - r16_traceback_region.rst
+   * - R17
+     - dq_quant
+     - df8c390 (clock-gate rules as an extra bench)
+     - RTL checks only; mutants 27 of 30 and 20 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r17_gate_rules.rst
