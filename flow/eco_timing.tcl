@@ -3,7 +3,10 @@
 # ASAP7's L, R and SL cells of one size share every pin and mask shape but the
 # threshold implant (their LEF and GDS compared alike), so a swap keeps the
 # routing as it is and needs no router. Setup misses get faster twins, hold
-# misses slower twins on their data path, and no cell is added or moved.
+# misses slower twins on their data path, and no cell is added or moved. This
+# session only chooses the swaps: in it the tools' database callbacks destroy
+# the wires of every net on a swapped cell, so flow/eco_apply.py makes them on
+# the routed database in a plain odb session.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -136,6 +139,7 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 # every change is a twin in place
+set swaps [open $::env(DQ_ECO_SWAPS) w]
 set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -149,12 +153,12 @@ foreach inst [$block getInsts] {
       utl::error FLW 955 "eco timing: $name went from $before to $after, which is not a twin"
     }
     puts "eco timing: $name $before -> $after"
+    puts $swaps "$name $before $after"
     incr swapped
   }
 }
+close $swaps
 if { [dict size $masters] != [llength [$block getInsts]] } {
   utl::error FLW 956 "eco timing: cells were removed"
 }
-puts "eco timing: $swapped cells swapped to a twin, none added or moved"
-
-write_db $::env(DQ_ECO_OUTPUT)
+puts "eco timing: $swapped cells to swap to a twin, none added or moved"

@@ -268,12 +268,13 @@ $(2)/eco.odb: $(2)/stamps/eco
 # Threshold-voltage twins for the last setup and hold misses, on the clock ECO's
 # extraction. Fill and GDS start from its database.
 $(2)/stamps/eco_timing: $(2)/eco.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl)
+	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_apply.py)
 
 $(2)/timed.odb: $(2)/stamps/eco_timing
-	rm -f $$@
+	rm -f $$@ $(2)/timed.swaps
 	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
-		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_OUTPUT=$(ROOT)/$$@
+		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/timed.swaps
+	openroad -no_splash -python -exit flow/eco_apply.py $(2)/eco.odb $(2)/timed.swaps $$@
 
 $(2)/stamps/final: $(2)/timed.odb $(6) FORCE
 	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco_timing) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
