@@ -107,15 +107,22 @@ $(1)/stamp: $(2) FORCE
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Each Liberty view is written in a session of its own: with several corners
-# loaded, the fast view got the slow corner's clock-to-output.
+# loaded, the fast view got the slow corner's clock-to-output. The sessions run
+# side by side, and their output is printed in order once all have ended.
 $(1)/dq_engine.lef: $(1)/stamp
+	jobs=""; \
 	for view in $$(VIEW_CORNERS); do \
 		case $$$$view in lef) output=$(1)/dq_engine.lef ;; *) output=$(1)/dq_engine_$$$$view.lib ;; esac; \
 		$$(call orfs,dq_engine,$$(ENGINE_SDC)) run RUN_SCRIPT=$$(ROOT)/flow/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$(3)_$$$$view CORNERS=$$$$([ $$$$view = lef ] && echo slow || echo $$$$view) \
 			DQ_VIEW=$$$$view DQ_VIEW_DB=$$(ROOT)/$(2) DQ_VIEW_SOURCE=$(3) \
-			DQ_VIEW_SDC=$$(abspath $$(ENGINE_SDC)) DQ_VIEW_OUTPUT=$$(ROOT)/$$$$output || exit 1; \
-	done
+			DQ_VIEW_SDC=$$(abspath $$(ENGINE_SDC)) DQ_VIEW_OUTPUT=$$(ROOT)/$$$$output > $(1)/write_$$$$view.log 2>&1 & \
+		jobs="$$$$jobs $$$$!"; \
+	done; \
+	status=0; \
+	for job in $$$$jobs; do wait $$$$job || status=1; done; \
+	for view in $$(VIEW_CORNERS); do cat $(1)/write_$$$$view.log; done; \
+	exit $$$$status
 endef
 
 $(eval $(call engine_views,$(VIEWS_PLACED),$(ENGINE_DIR)/placed.odb,placed))
