@@ -8,11 +8,12 @@ CI_BUILDS := views-engine-placed place-top
 
 CI_DIR := $(BUILD)/ci
 
-# Cores of each lane, for the 15 of the CI machine. The flow's count is fixed
-# because placement comes out differently at another thread count. THREADS or
-# SIGNOFF_JOBS given to make ci replace these counts.
+# Cores of each lane, for the 15 of the CI machine. The counts are fixed, so
+# every run places with the same thread count. Global placement took twice the
+# CPU time on 8 threads as on 4 and finished no sooner, so the flow gets 4.
+# THREADS or SIGNOFF_JOBS given to make ci replace these counts.
 given = $(filter-out undefined default file,$(origin $(1)))
-CI_THREADS ?= $(if $(call given,THREADS),$(THREADS),8)
+CI_THREADS ?= $(if $(call given,THREADS),$(THREADS),4)
 CI_BENCH_TOP_JOBS ?= $(if $(call given,SIGNOFF_JOBS),$(SIGNOFF_JOBS),6)
 CI_BENCH_ENGINE_JOBS ?= $(if $(call given,SIGNOFF_JOBS),$(SIGNOFF_JOBS),4)
 CI_EARLY_JOBS ?= $(if $(call given,SIGNOFF_JOBS),$(SIGNOFF_JOBS),3)
