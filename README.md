@@ -128,6 +128,32 @@ The test command, which `.ci/run` calls:
 
     make ci
 
+CI runs `.ci/run` on a clean clone, which installs what is missing and calls
+`make ci`. Its thirteen steps are the model's unit tests (`test-model`), the
+RTL checks of both levels (`bench-engine`, `bench-top`), the four-state run
+and the copy that must fail it (`xcheck`, `xcheck-broken`), the engine through
+placement with its early sign-off run (`place-engine`, `early-engine`), the
+top's synthesis with its early run on the placed engine's views (`synth-top`,
+`early-top`), and the floorplan and gating checks on both placed levels, each
+with a broken copy that must fail (`check-floorplan`, `check-floorplan-broken`,
+`check-gating`, `check-gating-bypassed`). A step starts as soon as its inputs
+are built. The engine's views and the top's placement are built once, ahead of
+the steps that read them, and a step whose inputs failed fails at once. Every
+step writes its own log to `build/ci/`, and at the end the logs of the failed
+steps are printed with every step's result and time.
+
+The longest chain is the engine's synthesis and placement, its views, the
+top's floorplan and placement and then the checks. The RTL checks finish
+beside it. The flow runs on 4 threads, the top's bench on `signoff -j 6`, the
+engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
+the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
+`SIGNOFF_JOBS` given to `make ci` replace them. On commit `0e072f9` a clean
+clone passed 13 of 13 in 34 minutes on a machine shared with other jobs, with
+the benches held to `-j 2` and `-j 1` and the early runs to `-j 1`. The chain
+took 24 minutes for the engine, 1 for its views, 9 for the top and under 1
+for the checks. The same steps one after another took 61 minutes on 8 threads
+(commit `3d7e20e`).
+
 Other targets (`make help` lists them): `make model` regenerates the vectors,
 `make test-model` runs the model's unit tests, `make bench` runs the RTL checks
 of both levels, `make place-engine` and `make place-top` run the flow through
