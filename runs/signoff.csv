@@ -12,10 +12,10 @@ dq_engine,core_area_um2,9889.44
 dq_engine,die_area_um2,10189.7
 dq_engine,excepted_endpoints,0
 dq_engine,exceptions,2
-dq_engine,hold_slack_ns,-0.003523
+dq_engine,hold_slack_ns,0.005051
 dq_engine,period_ns,1.176
 dq_engine,power_mw,15.4269
-dq_engine,setup_slack_ns,-0.000388
+dq_engine,setup_slack_ns,0.013078
 dq_engine,synth_cells,33968
 dq_engine,timed_endpoints,19406
 dq_engine,wire_length_um,220986
