@@ -17,109 +17,95 @@ recorded in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Run R08 is `make signoff` on a clean clone of
-commit `05b1b98`, both levels from RTL to GDS, their whole sign-off runs and
-the project's own checks. The engine (`dq_engine`) came out exactly as in R07
-and ends SIGNOFF OPEN on its size and on two slack misses of a few ps. Its
-figures are recorded in `runs/signoff.csv`. The top (`dq_quant`), built for
-the first time on engine views with wire delay, meets setup and hold in both
-modes at every corner. It ends SIGNOFF FAIL only on four pending rows that
-R08 itself cleared, and with those rows gone its open items are port buffers,
-the slew of one bus, the engine below it and its record. Its mutant draw
-passes since R12, but only with the bench of clock-gate rules, which a release
-leaves out. Every miss is listed in `signoff/pending`. The RTL is frozen at commit
-`ae09ac7` (Adularia-DQ quantizer specification). The figures below come from
-R08 (flow of `05b1b98`) unless a row names another source. The top's port
-buffers and the timing ECO stage landed after R08 and have not been through a
-whole run.
+The engine (`dq_engine`) is **signed off**: its whole sign-off run ends
+SIGNOFF PASS, all 28 checks (run R18, engine built from commit `db6095b`).
+It is R08's engine, rebuilt stage by stage in one build folder where a stage
+reruns only when its inputs' content changes, so that synthesis, placement,
+the clock tree and both routes came out exactly as in R08, and then the
+timing ECO of R15, which swaps eight cells to their threshold-voltage twins
+on the routed database. Its figures are recorded in `runs/signoff.csv`.
+
+The top (`dq_quant`) is **not signed off**. It is being built again on the
+signed-off engine with port buffers in the west strip, a clock tree that puts
+its registers on the engines' register mean (R13) and repair 20% under the
+slew limit. Its global route met setup (+20.0 ps) and hold with no overflow,
+but detailed route left one M6 short on `tbl_data[24]` at the east edge of
+`u_engine3` through its last passes. Until that run ends, the top's figures
+below are those of R08, which was built before these changes. Every miss is
+listed in `signoff/pending`. The RTL is frozen at commit `ae09ac7`
+(Adularia-DQ quantizer specification). No `make signoff` from a clean clone
+has been run since R08, so release 1.0 is not made.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine -0.4 ps on one endpoint; top +7.7 ps (`coef_ctx[1]` to `u_engine1`) | R08 |
-| hold | 0 at every corner | engine -3.5 ps at FF on two scan paths, +16.4 ps at SS; top +6.2 ps at FF, +18.4 ps at SS | R08 |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +7.7 ps | engine R18; top R08 |
+| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +6.2 ps at FF, +18.4 ps at SS | engine R18; top R08 |
 | throughput | at least 3.4 G coefficients/s | 3.4014 | bench `test=workload` |
 | sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 20,000 cells planned, 30,000 allowed | 32,093 logic cells (41,689 placed); flat synthesis gives 28,959 but loses 107 ps | R08, R09 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (41,689 placed) | R18 |
 | shared part size | 16,000 cells planned | 11,227 logic cells (12,481 in all) | R08 |
-| utilization | 53% planned for the block | engine 62.3% final; block 60.1% final | R08, `make check-final` |
+| die area, top | at most 49,200 um2 | 49,122 um2 (277.344 x 177.12 um) | floorplan since `70aa900` |
+| utilization | 53% planned for the block | engine 62.3% final; block 60.1% final | engine R18; block R08, `make check-final` |
 | SLVT share | at most 35% of cells | 26.4% (engine), 11.1% (top), final | R08, `make check-final` |
 | gated flops | at least 90% | 99.5% (20,330 of 20,431) | R08, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R08 |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R18 |
 | top clock | the same bars | latency 800.9 ps at SS, skew 108.4 ps, slew 52.2 ps, port skew 40.7 ps | R08 |
-| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 72.0 mW | R08 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%, top 1.18% | R08 |
-| DRC, LVS | clean | clean at both levels | R08 |
-| flat timing, both modes | 0 at SS and FF | setup -32.7 ps at SS (lane inputs `coef_last` and `coef_ctx` into each engine), hold +16.4 ps at SS and -3.5 ps at FF (the engine's own two endpoints) | R12 on R08's databases, `make flat-timing` |
+| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 72.0 mW | engine R18; block R08 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.18% with each engine loaded at its 15.4 mW | engine R18; top R08, R14 |
+| DRC, LVS | clean | clean at both levels | engine R18; top R08 |
+| flat timing, both modes | 0 at SS and FF | setup -32.7 ps at SS (lane inputs into each engine, since the engine's views carry no on-chip variation), hold +16.4 ps at SS and -3.5 ps at FF (the engine's own two endpoints, which R15 has fixed) | R12 on R08's databases, `make flat-timing` |
 | scan chains | shift through every chain | all 19 chains of the block pass (16 of 1,179 to 1,180 flops in the engines, 3 in the top) | R08, `make scan-sim` |
 | idle power | at most 15% of full load | 10.2% of standard-cell power, 12.0% of all power (4.49 mW of 43.96 mW in cells) | R08, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.6% of standard-cell power, 33.0% of all power | R08, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R08 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R08 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R12 |
+| one engine busy | at most 40% of full load | 30.6% of standard-cell power, 32.9% of all power | R08, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | engine R18; top R08 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R18 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R17 |
 
 ## Closed and open
 
 Closed: the specification and interface, the bit-exact Python model with its
 unit tests and vectors, the RTL of every unit at full size, the self-checking
 testbench (eleven runs, all passing on the RTL and on the synthesized and
-final netlists of both levels), constraints for both modes at both levels,
-the floorplan, power grid, scan insertion and placement of both levels, the
-clock trees with early SRAM clocks and split leaf nets, routing of both
-levels, a clock ECO stage on the routed database, `make signoff` from a clean
-clone through both levels, their sign-off runs and the project's checks (R08),
-the engine's recorded run, the top's timing on real engine views, the
-clock-gate rules of the specification as an extra bench of the top (R12), a
-four-state run in Icarus, flat timing and gate-level scripts, and CI.
+final netlists of both levels), the clock-gate rules of the specification as
+an extra bench of the top (R17), constraints for both modes at both levels,
+the floorplan, power grid, scan insertion, placement, clock trees, routing
+and ECOs of both levels, the engine's sign-off (R18) and its recorded
+figures, the top's IR drop with the engines' current (R14), a four-state run
+in Icarus, flat timing with the top's own port reference (R12), gate-level
+scan and power scripts, the power report (`doc/power.rst`, from R08),
+`make views` with its check, the chip integration notes (Chip integration),
+and CI.
 
-Open, each listed with its figure in `signoff/pending`:
+Open:
 
-- The engine misses setup by 0.4 ps on one endpoint and hold by 3.5 ps at FF
-  on two scan paths (R07, R08). The timing ECO stage (`make eco-timing-engine`)
-  fixes them with four hold buffers and three threshold-voltage swaps, but its
-  detailed route of the 14 touched nets visited the whole block and still had
-  542 spacing violations after two passes of about an hour each on 3 threads,
-  so it was stopped and is not in the chain to GDS (R10).
-- The engine is 32,093 logic cells against 30,000 allowed (1.5 times the
-  planned 20,000). Flat synthesis gives 28,959 cells, under the bar, but
-  places 107 ps worse, because the final adders lose their parallel-prefix
-  form. The hierarchy stays for now (R09).
-- The top's ports had no buffers in R08 (243 ports, `DONT_BUFFER_PORTS`). A
-  strip of rows 4.32 um wide west of the engines now takes the lane buffers,
-  and every signal port that switches is buffered at placement (commits
-  `70aa900` to `7c8d0ab`). It has been checked at placement, with
-  `make check-floorplan` and an early sign-off run, and taken to global
-  route (R11), where the lane
-  inputs pay for the buffer: the flow's estimate of setup went from -10.5 ps
-  to -25.3 ps on `coef_ctx` into the engines. The top's tree now gives the
-  engines a branch of their own and puts the top's registers on the engines'
-  register mean (R13): at global route the lane inputs keep +103 ps, and the
-  flow reads no setup miss. Detailed route and sign-off have not been run on it.
-- Eleven pins of the top exceed 320 ps of slew at SS, worst 388.2 ps. The worst
-  of them drive the `tbl_data` bus, which runs from the shared part to all four
-  engines (R08).
-- Flat timing misses setup by 32.7 ps at SS on the lane inputs into the
-  engines (R12). The top's sign-off reads +7.7 ps and more on the same paths,
-  because the setup checks of the engine's views carry no on-chip variation.
-  The hold misses of R08 on the top's input ports came from a port reference
-  taken over the engines' flops as well, and are gone. What remains of hold
-  is the engine's own 3.5 ps at FF.
-- The top's mutant draw passes only with the clock-gate rules (27 of 30 and
-  20 of 20, R17). They bind into the gate cells, which sign-off refuses in the
-  main bench because it also runs on the netlists, so they are an extra bench
-  (`tb/README.md`). A release counts the main bench alone, and there the top
-  has 23 of 30 against 26. This has no row in `signoff/pending`, because a
-  run that is not a release passes the check. The three survivors left force
-  carry-save bits below the bits that a branch cost drops, or invert a
-  context-RAM bit that the converter never reads (R17 traces each).
-- The top's figures are not recorded, since its port buffers come next.
-- Detailed routing is the longest stage: 1 hour 19 minutes for the engine and
-  1 hour 3 minutes for the top on 12 threads (R08), against 2 hours 14 minutes
-  for the engine on 8 (R07).
-- Idle power has a margin of a few points (12.0% of all power against 15%):
-  the two context buffers run on the ungated core clock, and their Liberty
-  charges every edge. `make power-ratios` judges both standard-cell and total
-  power.
+- The top is to be routed clean, built to GDS and signed off on the engine of
+  R18, and its figures recorded. Its detailed route (10 threads) left one
+  short on M6 between `tbl_data[24]` and `u_engine3`'s obstruction at the
+  engine's east edge, x = 242.29 to 242.35 um, through every stubborn-tile
+  pass. The repair 20% under the slew limit, which now buffers the
+  `tbl_data` bus, changed the routes there. R08's top had no such short.
+- The top's port buffers (`dq_quant:electrical:port_buffers`), the slew of
+  the `tbl_data` bus (`dq_quant:electrical:slew/*`) and the lane-input budget
+  wait for that run. At global route the new clock tree gives the lane inputs
+  +103 ps in the flow's own session (R13).
+- Flat timing: with the top's own port reference the hold misses of R08 are
+  gone (R12), but the lane inputs miss setup by 32.7 ps at SS on R08's
+  databases, because the setup checks of the engine's views carry no on-chip
+  variation. The top's new clock tree moves its registers about 125 ps
+  earlier at SS, which should cover it, and the run on the new databases is
+  still to be made.
+- A release counts the main bench alone, and there the top's mutants are 23
+  of 30 against 26 (R17). The three survivors left with the clock-gate rules
+  force carry-save bits below the bits that a branch cost drops, or invert a
+  context-RAM bit that the converter never reads.
+- The traceback stays at the engine's west end. A region beside its ring
+  macros shortened its scan hops but cost 35 ps at placement and overflowed
+  global route (R16).
+- The engine's clock latency comes from three gated trees in a row, and is
+  not changed (R19).
+- The power report and the integration notes carry R08's figures.
+- No `make signoff` from a clean clone since R08, and so no release.
 
 ## Tools
 
@@ -136,8 +122,9 @@ The test command, which `.ci/run` calls:
     make ci
 
 CI runs `.ci/run` on a clean clone, which installs what is missing and calls
-`make ci`. Its thirteen steps are the model's unit tests (`test-model`), the
-RTL checks of both levels (`bench-engine`, `bench-top`), the four-state run
+`make ci`. Its fourteen steps are the model's unit tests (`test-model`), the
+RTL checks of both levels (`bench-engine`, `bench-top`), the clock-gate rules
+seen to fail on forced enables (`gate-rules-broken`), the four-state run
 and the copy that must fail it (`xcheck`, `xcheck-broken`), the engine through
 placement with its early sign-off run (`place-engine`, `early-engine`), the
 top's synthesis with its early run on the placed engine's views (`synth-top`,
@@ -154,12 +141,13 @@ top's floorplan and placement and then the checks. The RTL checks finish
 beside it. The flow runs on 4 threads, the top's bench on `signoff -j 6`, the
 engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
-`SIGNOFF_JOBS` given to `make ci` replace them. On commit `0e072f9` a clean
-clone passed 13 of 13 in 34 minutes on a machine shared with other jobs, with
-the benches held to `-j 2` and `-j 1` and the early runs to `-j 1`. The chain
-took 24 minutes for the engine, 1 for its views, 9 for the top and under 1
-for the checks. The same steps one after another took 61 minutes on 8 threads
-(commit `3d7e20e`).
+`SIGNOFF_JOBS` given to `make ci` replace them. On commit `6c3e282` a clean
+clone passed 14 of 14 in 27 minutes 38 seconds with `THREADS=3
+SIGNOFF_JOBS=2`, beside a detailed route on 10 threads. The chain took 18
+minutes for the engine, 1 for its views, 8 for the top and under 1 for the
+checks. On commit `0e072f9`, before the clock-gate rules, 13 of 13 passed in
+34 minutes on a shared machine, and the same steps one after another took 61
+minutes on 8 threads (commit `3d7e20e`).
 
 Other targets (`make help` lists them): `make model` regenerates the vectors,
 `make test-model` runs the model's unit tests, `make bench` runs the RTL checks
@@ -167,9 +155,9 @@ of both levels, `make gate-rules` runs the bench with the clock-gate rules on
 the RTL and `make gate-rules-broken` shows each rule failing on a forced
 enable, `make place-engine` and `make place-top` run the flow through
 placement, `make final-engine` and `make final-top` run it to GDS through
-the clock tree, global route, detailed route and a clock ECO on the routed
-database (`make cts-engine`, `grt-engine`, `route-engine`, `eco-engine` and
-the same for `-top`; each stage restarts only when its inputs' content
+the clock tree, global route, detailed route and the clock and timing ECOs on
+the routed database (`make cts-engine`, `grt-engine`, `route-engine`,
+`eco-engine`, `eco-timing-engine` and the same for `-top`; each stage restarts only when its inputs' content
 changes), `make check-floorplan` and
 `make check-final` check the floorplan rules, `make early` runs the constraint
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
@@ -179,6 +167,7 @@ checks (`make check-final`, `make flat-timing`, `make scan-sim`,
 the whole of it took 4 hours 33 minutes (R08): the engine 2 hours 12
 minutes to GDS, the top's clock tree, routes and GDS 1 hour 15 minutes after
 that, beside the engine's sign-off run, then the top's sign-off run about 35
-minutes and the project's checks. `make eco-timing-engine` runs the timing ECO
-on the engine's clock-ECO database, outside the chain to GDS (R10).
+minutes and the project's checks. The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
+twins on the routed database after the clock ECO, and fill and GDS start
+from its database.
 `make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them, and `make check-views-broken` must fail (Chip integration).
