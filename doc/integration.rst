@@ -12,8 +12,8 @@ software must keep. The arithmetic and the register map stay in the
 Adularia-DQ quantizer specification and the Adularia-DQ interface
 specification.
 
-Every figure here comes from run R08, the last whole ``make signoff`` of both
-levels, unless a row says otherwise. The figures that will move with the next
+Every figure here comes from run R18, the engine signed off and the top built
+again on it, unless a row says otherwise. The figures that move from run to
 run are gathered in one table at the end.
 
 Outline and pins
@@ -21,10 +21,8 @@ Outline and pins
 
 The block is a rectangle with its long side east-west. The engines are
 horizontal stripes on the west, engine 0 at the south, and the shared column is
-on the east (Floorplan, Top). R08's die is 273.02 x 177.12 um. The current
-floorplan adds a 4.32 um strip of rows west of the engines for the lane
-buffers, which makes the die 277.34 x 177.12 um (Floorplan, Outline), so every
-pin east of the west edge moves 4.32 um east in the next run.
+on the east (Floorplan, Top). The die is 277.344 x 177.12 um, with a 4.32 um
+strip of rows west of the engines for the lane buffers (Floorplan, Outline).
 
 Signal pins are on M4 on the west and east edges and on M5 on the south edge.
 The north edge has no pins. Engine ``k``'s stripe spans
@@ -36,7 +34,7 @@ pins                                       edge    layer  place
 ``coef_*`` and ``coef_ready`` of lane k    west    M4     within engine k's stripe
 ``lvl_*`` of lane k                        east    M4     within engine k's stripe, clear of the channel
 ``ctx_*``                                  east    M4     in the 8.64 um channel at mid-height
-                                                          (y = 84.3 to 92.8 um in R08)
+                                                          (y = 84.6 to 92.9 um in R18)
 ``cfg_*``                                  south   M5     east half of the shared column
 ``clk_*``, ``rst_*``, ``scan_*``           south   M5     west half of the shared column
 ``VDD``, ``VSS``                           top     M7     every M7 strap, 0.544 um wide at a 10.8 um
@@ -62,17 +60,17 @@ The requirements allow a 3% static drop inside the block, shared between the
 levels (Floorplan, Power grid).
 
 =========================  ===============================  ==========  ============
-level                      from                             share       R08
+level                      from                             share       R18
 =========================  ===============================  ==========  ============
 ``dq_engine``              its M6 pins down to the cells    1.5%        0.91%
-``dq_quant``               its M7 straps to the engines'    1.5%        1.18%
-                           pins and its own cells                       (8.3 mV)
+``dq_quant``               its M7 straps to the engines'    1.5%        1.06%
+                           pins and its own cells                       (7.4 mV)
 =========================  ===============================  ==========  ============
 
 Both analyses feed the grid at every strap of their top layer, so the drop in
 the chip's own M8 and M9 grid and bumps comes on top of these figures and must
 be budgeted by the chip. The block's power on the sign-off workload at TT is
-72.0 mW, of which 70.5 mW is in the engines and SRAM macros as the top counts
+71.6 mW, of which 70.5 mW is in the engines and SRAM macros as the top counts
 them.
 
 Clocks and resets
@@ -216,7 +214,7 @@ Scan
 The block has 19 scan chains, each on one clock (Floorplan, Scan).
 
 =========  ===============================  ========  ====================  ==========================
-chains     flops of                         clock     length in R08         pattern at ``scan_out``
+chains     flops of                         clock     length in R18         pattern at ``scan_out``
 =========  ===============================  ========  ====================  ==========================
 0 to 15    engine k holds chains 4k to      clk_core  1,179 on even chains  inverted on the chains of
            4k + 3                                     and 1,180 on odd      1,179 flops
@@ -230,7 +228,7 @@ shifts every chain and also opens every clock gate. Shift mode is timed at
 100 MHz on both clocks, each chain within its own clock. The capture cycle and
 the transitions of ``scan_en`` are not timed in any mode (Timing constraints,
 Exceptions), so the tester must give ``scan_en`` time to settle around capture.
-The reset synchronizers' asynchronous stages are not in any chain. R08's final
+The reset synchronizers' asynchronous stages are not in any chain. R18's final
 netlists shifted a pattern through all 19 chains in simulation.
 
 Views
@@ -259,7 +257,7 @@ view                               contents
 
 The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.70 V and
 25 C, FF at 0.77 V and 0 C. ASAP7 has one set of extraction rules, so the three
-SPEF files of a level are the same file. On R08 they equal sign-off's
+SPEF files of a level are the same file. On R08 they equalled sign-off's
 parasitics line for line, apart from the date and the hierarchy divider.
 
 How the views are made. Each timing model is written in an OpenROAD session of
@@ -282,33 +280,33 @@ its parasitics, where that procedure has already resolved each budget to
 three corners are loaded in that session, so the pin chosen is the one nearest
 the mean at every corner at once.
 
-=========  ==============================================  ==================================
-clock      reference pin (R08)                             sign-off's own choice
-=========  ==============================================  ==================================
-clk_core   ``u_config.g_lambda[52].value[9]$_DFF_P_/CLK``  ``g_lambda[52].value[5]`` at SS,
-                                                           ``g_lambda[39].value[14]`` at FF
-clk_cfg    ``u_cfg_reset.release_stage[0]$_DFF_P_/CLK``    the same at every corner
-=========  ==============================================  ==================================
+=========  ===============================================  ====================================
+clock      reference pin (R18)                              sign-off's own choice
+=========  ===============================================  ====================================
+clk_core   ``u_config.g_lambda[36].value[12]$_DFF_P_/CLK``  ``u_context.write_word[48]`` at SS,
+                                                            ``g_lambda[16].value[4]`` at FF
+clk_cfg    ``u_cfg_reset.release_stage[1]$_DFF_P_/CLK``     the same at every corner
+=========  ===============================================  ====================================
 
 The same pins serve both modes. They name the top's own registers, so the SDC
 needs the top's netlist and cannot be read against the Liberty model alone. It
-reads in a plain ``sta`` session without that procedure, and on R08's views, with
-the engines as their models, it gives sign-off's slack within 1 ps. A flat
+reads in a plain ``sta`` session without that procedure, and on R18's views, with
+the engines as their models, it gives sign-off's slack within 3 ps. A flat
 session with the engine netlists inside was not run on it.
 
 =========  ======  ===============  ===============  ==============  ==============
 mode       corner  setup, ``sta``   setup, sign-off  hold, ``sta``   hold, sign-off
 =========  ======  ===============  ===============  ==============  ==============
-``func``   SS      +7.52 ps         +7.72 ps         +18.35 ps       +18.35 ps
-``func``   FF      +276.90 ps       +276.07 ps       +6.15 ps        +6.15 ps
-``shift``  SS      +905.41 ps       +905.41 ps       +18.35 ps       +18.35 ps
-``shift``  FF      +1,045.35 ps     +1,045.35 ps     +6.15 ps        +6.15 ps
+``func``   SS      +31.38 ps        +28.41 ps        +25.74 ps       +25.74 ps
+``func``   FF      +283.05 ps       +280.92 ps       +6.55 ps        +6.55 ps
+``shift``  SS      +980.92 ps       +980.92 ps       +25.74 ps       +25.74 ps
+``shift``  FF      +1,081.85 ps     +1,081.85 ps     +6.55 ps        +6.55 ps
 =========  ======  ===============  ===============  ==============  ==============
 
 The kit's clock gate passes the clock only under a condition on its enables
 (``(ENA) + (!ENA * SE)``), and OpenSTA reads that as no clock at all once
 ``scan_en`` is held at 1. With the stock libraries every register behind a
-gate then goes untimed in shift mode, 2,284 endpoints in the top of R08, and
+gate then goes untimed in shift mode (2,284 endpoints in the top of R08), and
 so do the port budgets, whose clk_core reference pin is itself behind a gate.
 A chip that times this block in shift mode needs a copy of the kit's
 sequential libraries without that condition, as the figures above were made.
@@ -340,12 +338,13 @@ Estimates and limits
   cells in the GDS are empty. The chip's GDS, DRC and LVS need the real
   memories.
 * The engine budgets inside the block are estimates, checked by flat timing
-  (Timing constraints, Engine budgets). R08's flat timing misses hold by about
-  42 ps at top input ports (``scan_in[16]``, ``ctx_data``) and setup by the
-  engine's own 0.4 ps. The block is not signed off.
-* R08's top has no port buffers on 243 of its ports. The current flow buffers
-  every switching port, which will change the pin capacitances, the models and
-  the die in the next whole run.
+  (Timing constraints, Engine budgets). On R18 flat timing passes in both modes
+  at SS and FF, with +75.2 ps on the lane inputs. The engine's views carry no
+  on-chip variation in their setup checks, so the top's own timing reads the
+  lane inputs about 50 ps more kindly than flat timing.
+* The top is not signed off. Its one open item is a router marker, an M6
+  short of ``tbl_data[24]`` against ``u_engine3``'s obstruction at the
+  engine's east edge. DRC and LVS pass on the GDS.
 * The timing models list ``VDD`` and ``VSS`` as plain input pins, as
   write_timing_model writes them. They carry no arc and may be left
   unconnected in the chip's netlist.
@@ -355,20 +354,19 @@ Estimates and limits
 Figures
 -------
 
-All from R08 (flow of commit ``05b1b98``), except the last two rows, which come
-from ``make views`` and ``make check-views`` on R08's databases.
+All from R18 (flow of commit ``db6095b``), the last two rows from ``make views``
+and ``make check-views`` on R18's databases.
 
 ================================================  ==============================
-figure                                            R08
+figure                                            R18
 ================================================  ==============================
-die                                               273.02 x 177.12 um
+die                                               277.344 x 177.12 um
 signal pins, supply pins                          438, 2
-``clk_core`` mean register arrival, SS            800.9 ps
-``clk_core`` tree path in the SS model            118.0 to 812.5 ps
-setup slack, ``func``, SS                         +7.7 ps
-hold slack, ``func``, FF                          +6.2 ps
-static IR drop, engine and top                    0.91%, 1.18%
-power, workload, TT                               72.0 mW
-plain ``sta`` on the views, ``func``, SS          setup +7.52 ps, hold +18.35 ps
-time of ``make views``                            3 min on 2 cores
+``clk_core`` mean register arrival, SS            640.6 ps
+setup slack, ``func``, SS                         +28.4 ps
+hold slack, ``func``, FF                          +6.5 ps
+static IR drop, engine and top                    0.91%, 1.06%
+power, workload, TT                               71.6 mW
+plain ``sta`` on the views, ``func``, SS          setup +31.38 ps, hold +25.74 ps
+time of ``make views`` and its check              about 5 min on 2 cores
 ================================================  ==============================

@@ -234,3 +234,36 @@ the stale pending row of the record itself, 25 checks passed).
      - not run
      - not run
      - r17_gate_rules.rst
+   * - R18
+     - dq_engine
+     - db6095b, R08's stages kept and the twin ECO
+     - whole sign-off: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +5.1
+     - 0
+     - clean
+     - 5,650 (cells)
+     - r18_closure.rst
+   * - R18
+     - dq_quant
+     - db6095b, from the floorplan on the engine of R18
+     - whole sign-off: FAIL on one router marker only
+     - +28.4
+     - 0
+     - +6.5
+     - 0
+     - clean; 1 router marker (M6 short)
+     - 1,745 (cells)
+     - r18_closure.rst
+   * - R19
+     - dq_engine
+     - R18's sign-off report
+     - analysis of the clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - r19_engine_clock_depth.rst

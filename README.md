@@ -8,59 +8,59 @@ configuration registers, two context-state buffers and the converter that turns
 CABAC context states into bin costs. The engine is hardened once (`dq_engine`)
 and placed four times in the top (`dq_quant`), with ten SRAM macros in all.
 
-![Placed dq_quant: four engine stripes west, shared column east](doc/floorplan.png)
-
 The specification is in `doc/specification.rst`, ports and registers in
 `doc/interface.rst`, the floorplan in `doc/floorplan.rst`, the constraints in
-`doc/constraints.rst`, and the review table in `doc/design_review.rst`. Runs are
-recorded in `runs/`.
+`doc/constraints.rst`, the review table in `doc/design_review.rst`, the power
+report in `doc/power.rst` and the chip integration notes in
+`doc/integration.rst`. Runs are recorded in `runs/`.
 
 ## Status
 
 The engine (`dq_engine`) is **signed off**: its whole sign-off run ends
-SIGNOFF PASS, all 28 checks (run R18, engine built from commit `db6095b`).
-It is R08's engine, rebuilt stage by stage in one build folder where a stage
-reruns only when its inputs' content changes, so that synthesis, placement,
-the clock tree and both routes came out exactly as in R08, and then the
-timing ECO of R15, which swaps eight cells to their threshold-voltage twins
-on the routed database. Its figures are recorded in `runs/signoff.csv`.
+SIGNOFF PASS, all 28 checks (run R18). The top (`dq_quant`) is **not signed
+off**: its whole run passes 28 checks and fails one, a single router marker,
+an M6 short of `tbl_data[24]` against `u_engine3`'s obstruction at the
+engine's east edge (R18), which stands in `signoff/pending`. The project's own
+checks all pass on the R18 databases: check-final, flat timing in both modes
+at SS and FF, scan shift through every chain, and the power ratios.
 
-The top (`dq_quant`) is **not signed off**. It is being built again on the
-signed-off engine with port buffers in the west strip, a clock tree that puts
-its registers on the engines' register mean (R13) and repair 20% under the
-slew limit. Its global route met setup (+20.0 ps) and hold with no overflow,
-but detailed route left one M6 short on `tbl_data[24]` at the east edge of
-`u_engine3` through its last passes. Until that run ends, the top's figures
-below are those of R08, which was built before these changes. Every miss is
-listed in `signoff/pending`. The RTL is frozen at commit `ae09ac7`
-(Adularia-DQ quantizer specification). No `make signoff` from a clean clone
-has been run since R08, so release 1.0 is not made.
+R18 is R08's build folder brought up to commit `db6095b` stage by stage, each
+stage rerun only where its inputs' content changed. The engine kept R08's
+synthesis, placement, clock tree and routes and took the timing ECO of R15.
+The top was built again from its floorplan on, on that engine. No
+`make signoff` from a clean clone has been run since R08, so release 1.0 is
+not made. The RTL is frozen at commit `ae09ac7` (Adularia-DQ quantizer
+specification). Both levels' figures are recorded in `runs/signoff.csv`.
+
+![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +7.7 ps | engine R18; top R08 |
-| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +6.2 ps at FF, +18.4 ps at SS | engine R18; top R08 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +28.4 ps (`ctx_valid` to `u_context.write_address[7]`) | R18 |
+| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +6.5 ps at FF, +25.7 ps at SS | R18 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R18, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R18, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
 | engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (41,689 placed) | R18 |
-| shared part size | 16,000 cells planned | 11,227 logic cells (12,481 in all) | R08 |
-| die area, top | at most 49,200 um2 | 49,122 um2 (277.344 x 177.12 um) | floorplan since `70aa900` |
-| utilization | 53% planned for the block | engine 62.3% final; block 60.1% final | engine R18; block R08, `make check-final` |
-| SLVT share | at most 35% of cells | 26.4% (engine), 11.1% (top), final | R08, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R08, `make check-final` |
+| shared part size | 16,000 cells planned | 11,227 logic cells (13,916 placed) | R18 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um) | R18 |
+| utilization | 53% planned for the block | engine 62.3% final; block 59.1% final | R18, `make check-final` |
+| SLVT share | at most 35% of cells | 26.4% (engine), 10.6% (top), final | R18, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R18, `make check-final` |
 | engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R18 |
-| top clock | the same bars | latency 800.9 ps at SS, skew 108.4 ps, slew 52.2 ps, port skew 40.7 ps | R08 |
-| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 72.0 mW | engine R18; block R08 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.18% with each engine loaded at its 15.4 mW | engine R18; top R08, R14 |
-| DRC, LVS | clean | clean at both levels | engine R18; top R08 |
-| flat timing, both modes | 0 at SS and FF | setup -32.7 ps at SS (lane inputs into each engine, since the engine's views carry no on-chip variation), hold +16.4 ps at SS and -3.5 ps at FF (the engine's own two endpoints, which R15 has fixed) | R12 on R08's databases, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass (16 of 1,179 to 1,180 flops in the engines, 3 in the top) | R08, `make scan-sim` |
-| idle power | at most 15% of full load | 10.2% of standard-cell power, 12.0% of all power (4.49 mW of 43.96 mW in cells) | R08, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.6% of standard-cell power, 32.9% of all power | R08, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | engine R18; top R08 |
+| top clock | the same bars | latency 640.6 ps at SS, skew 55.7 ps, slew 59.8 ps, port skew 15.1 ps | R18 |
+| slew and capacitance | Liberty limits, 320 ps | worst 306.2 ps at SS, none over; every switching port buffered | R18 |
+| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 71.6 mW | R18 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.06% with each engine loaded at its 15.4 mW | R18, R14 |
+| DRC, LVS | clean | clean at both levels | R18 |
+| routing | no router marker | engine 0; top 1 (the M6 short, pending) | R18 |
+| flat timing, both modes | 0 at SS and FF | setup +13.08 ps at SS (the engine's own path), lane inputs +75.2 ps; hold +16.37 ps at SS, +5.05 ps at FF | R18, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R18, `make scan-sim` |
+| idle power | at most 15% of full load | 9.55% of standard-cell power, 11.66% of all power | R18, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.10% of standard-cell power, 32.70% of all power | R18, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R18 |
 | mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%) | R18 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R17 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R18, R17 |
 
 ## Closed and open
 
@@ -70,42 +70,38 @@ testbench (eleven runs, all passing on the RTL and on the synthesized and
 final netlists of both levels), the clock-gate rules of the specification as
 an extra bench of the top (R17), constraints for both modes at both levels,
 the floorplan, power grid, scan insertion, placement, clock trees, routing
-and ECOs of both levels, the engine's sign-off (R18) and its recorded
-figures, the top's IR drop with the engines' current (R14), a four-state run
-in Icarus, flat timing with the top's own port reference (R12), gate-level
-scan and power scripts, the power report (`doc/power.rst`, from R08),
-`make views` with its check, the chip integration notes (Chip integration),
-and CI.
+and ECOs of both levels, the engine's sign-off (R18), the top's port buffers,
+slew, lane budget and clock tree (R13, R18), the top's IR drop with the
+engines' current (R14), flat timing with the top's own port reference (R12,
+R18), gate-level scan and power checks, the power report (`doc/power.rst`,
+R18), `make views` with its check (R18), the chip integration notes (Chip
+integration), the figures of both levels in `runs/signoff.csv`, and CI.
 
 Open:
 
-- The top is to be routed clean, built to GDS and signed off on the engine of
-  R18, and its figures recorded. Its detailed route (10 threads) left one
-  short on M6 between `tbl_data[24]` and `u_engine3`'s obstruction at the
-  engine's east edge, x = 242.29 to 242.35 um, through every stubborn-tile
-  pass. The repair 20% under the slew limit, which now buffers the
-  `tbl_data` bus, changed the routes there. R08's top had no such short.
-- The top's port buffers (`dq_quant:electrical:port_buffers`), the slew of
-  the `tbl_data` bus (`dq_quant:electrical:slew/*`) and the lane-input budget
-  wait for that run. At global route the new clock tree gives the lane inputs
-  +103 ps in the flow's own session (R13).
-- Flat timing: with the top's own port reference the hold misses of R08 are
-  gone (R12), but the lane inputs miss setup by 32.7 ps at SS on R08's
-  databases, because the setup checks of the engine's views carry no on-chip
-  variation. The top's new clock tree moves its registers about 125 ps
-  earlier at SS, which should cover it, and the run on the new databases is
-  still to be made.
+- The top's one router marker: an M6 shape of `tbl_data[24]` reaches 0.06 um
+  into `u_engine3`'s M6 obstruction where the bus meets the engine's M4 pin at
+  its east edge. Detailed route kept it through 41 passes. DRC and LVS pass on
+  the GDS. The fix is an engine abstract that stops its M5 and M6
+  obstructions short of the pin edges, then a new top (R18).
 - A release counts the main bench alone, and there the top's mutants are 23
-  of 30 against 26 (R17). The three survivors left with the clock-gate rules
-  force carry-save bits below the bits that a branch cost drops, or invert a
-  context-RAM bit that the converter never reads.
+  of 30 against 26 (R17). The clock-gate rules that catch the gate mutants must
+  observe the gate cells, which sign-off does not allow in the main bench.
+  The three survivors left force carry-save bits below the bits that a branch
+  cost drops, or invert a context-RAM bit that the converter never reads.
+- The engine's timing views carry no on-chip variation in their setup checks,
+  so the top's own sign-off reads the lane inputs about 50 ps more kindly than
+  flat timing does (R12). Flat timing passes on R18 with +75.2 ps on them.
 - The traceback stays at the engine's west end. A region beside its ring
   macros shortened its scan hops but cost 35 ps at placement and overflowed
   global route (R16).
 - The engine's clock latency comes from three gated trees in a row, and is
   not changed (R19).
-- The power report and the integration notes carry R08's figures.
-- No `make signoff` from a clean clone since R08, and so no release.
+- No `make signoff` from a clean clone since R08, and so no `signoff run
+  --release` and no release 1.0.
+- Detailed routing is the longest stage: 1 hour 36 minutes for the top on 10
+  threads beside other jobs (R18), 1 hour 19 minutes for the engine on 12
+  (R08).
 
 ## Tools
 
