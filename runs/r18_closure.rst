@@ -32,7 +32,8 @@ on the merged GDS, but sign-off's router check holds the abstract's
 obstruction and counts a short. R08 had none. The bit is now driven by an INVx3, where R08's bus had INVx2
 drivers, after the repair 20% under the slew limit, and the bus was routed
 afresh. The row
-``dq_quant:routing:rules/Short/M6`` in ``signoff/pending`` holds it. The fix
+``dq_quant:routing:rules/Short/M6`` in ``signoff/pending`` holds it, and with it
+``signoff run --only routing`` on the same database ends with routing open. The fix
 is in the engine's abstract, which obstructs M5 and M6 right up to the edge
 where its pins are, and so in a new engine view and a new top.
 

@@ -20,7 +20,9 @@ The engine (`dq_engine`) is **signed off**: its whole sign-off run ends
 SIGNOFF PASS, all 28 checks (run R18). The top (`dq_quant`) is **not signed
 off**: its whole run passes 28 checks and fails one, a single router marker,
 an M6 short of `tbl_data[24]` against `u_engine3`'s obstruction at the
-engine's east edge (R18), which stands in `signoff/pending`. The project's own
+engine's east edge (R18). That marker now stands in `signoff/pending`, and a
+routing run on the same database then reads OPEN, so the top is open on that
+item alone. The project's own
 checks all pass on the R18 databases: check-final, flat timing in both modes
 at SS and FF, scan shift through every chain, and the power ratios.
 
