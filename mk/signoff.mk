@@ -15,7 +15,7 @@ bench-engine: ## RTL checks of dq_engine
 bench-top: ## RTL checks of dq_quant
 	$(SIGNOFF) run signoff/dq_quant.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/dq_quant.bench -j $(SIGNOFF_JOBS)
 
-# The engine is judged on its placed database, the top on its netlist, which CI does not place.
+# The engine is judged on its placed database, the top on its synthesized netlist.
 .PHONY: early early-engine early-top
 early: early-engine early-top ## constraints and taps of both levels before routing
 
