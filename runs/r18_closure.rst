@@ -85,5 +85,6 @@ buffers at the clock tree and 27 at global route. The top's clock slew is 59.8
 ps at TT against a bar of 60 ps, the nearest figure to its limit, on a
 ``u_config`` lambda row.
 
-Not run: ``make signoff`` from a clean clone, ``signoff run --release``, and
-the TT corner in flat timing.
+``signoff run --release`` on the engine's R18 database also ends SIGNOFF
+PASS, 28 checks. Not run: ``make signoff`` from a clean clone, the release run
+of the top, and the TT corner in flat timing.

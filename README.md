@@ -17,7 +17,8 @@ report in `doc/power.rst` and the chip integration notes in
 ## Status
 
 The engine (`dq_engine`) is **signed off**: its whole sign-off run ends
-SIGNOFF PASS, all 28 checks (run R18). The top (`dq_quant`) is **not signed
+SIGNOFF PASS, all 28 checks (run R18), and `signoff run --release` on the
+same database passes too. The top (`dq_quant`) is **not signed
 off**: its whole run passes 28 checks and fails one, a single router marker,
 an M6 short of `tbl_data[24]` against `u_engine3`'s obstruction at the
 engine's east edge (R18). That marker now stands in `signoff/pending`, and a
@@ -99,8 +100,8 @@ Open:
   global route (R16).
 - The engine's clock latency comes from three gated trees in a row, and is
   not changed (R19).
-- No `make signoff` from a clean clone since R08, and so no `signoff run
-  --release` and no release 1.0.
+- No `make signoff` from a clean clone since R08, and so no release 1.0. The
+  top has had no `signoff run --release`.
 - Detailed routing is the longest stage: 1 hour 36 minutes for the top on 10
   threads beside other jobs (R18), 1 hour 19 minutes for the engine on 12
   (R08).
@@ -139,9 +140,10 @@ top's floorplan and placement and then the checks. The RTL checks finish
 beside it. The flow runs on 4 threads, the top's bench on `signoff -j 6`, the
 engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
-`SIGNOFF_JOBS` given to `make ci` replace them. On commit `6c3e282` a clean
-clone passed 14 of 14 in 27 minutes 38 seconds with `THREADS=3
-SIGNOFF_JOBS=2`, beside a detailed route on 10 threads. The chain took 18
+`SIGNOFF_JOBS` given to `make ci` replace them. On commit `f8ab34b` a clean
+clone passed 14 of 14 in 29 minutes 29 seconds with these counts, beside a
+sign-off run on 4 jobs, and on `6c3e282` in 27 minutes 38 seconds with
+`THREADS=3 SIGNOFF_JOBS=2`, beside a detailed route on 10 threads. The chain took 18
 minutes for the engine, 1 for its views, 8 for the top and under 1 for the
 checks. On commit `0e072f9`, before the clock-gate rules, 13 of 13 passed in
 34 minutes on a shared machine, and the same steps one after another took 61
