@@ -35,7 +35,12 @@ afresh. The row
 ``dq_quant:routing:rules/Short/M6`` in ``signoff/pending`` holds it, and with it
 ``signoff run --only routing`` on the same database ends with routing open. The fix
 is in the engine's abstract, which obstructs M5 and M6 right up to the edge
-where its pins are, and so in a new engine view and a new top.
+where its pins are, and so in a new engine view and a new top. A plain cut of
+those obstructions back to the engine's core would not do: the engine's M6
+supply straps end at the core edge, but its own signal routes use the 0.54 um
+band outside the core (56 path points on M5 and 12 on M6 in R18's final
+engine), so the band needs the engine's real shapes there, bloated by the
+spacing rule.
 
 Figures
 -------
