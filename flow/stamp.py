@@ -45,6 +45,12 @@ def file_hash(path, cache={}):
     return cache[path]
 
 
+def portable(text, prefixes):
+    for prefix, name in prefixes:
+        text = text.replace(prefix + "/", name)
+    return text
+
+
 def print_variables(command, names):
     targets = [f"print-{name}" for name in names]
     result = subprocess.run(command + targets, capture_output=True, text=True)
@@ -81,18 +87,26 @@ def main():
     names -= IGNORED
     names = {name for name in names if not any(fnmatch.fnmatchcase(name, skip) for skip in args.skip)}
 
+    # Paths are written relative to the checkout, and to the flow and the kits by
+    # their variables, so that a build folder reads alike in any checkout.
+    prefixes = [(os.getcwd(), ""), (os.path.realpath(os.getcwd()), ""), (os.path.realpath("build"), "build/")]
+    for variable in ("FLOW_HOME", "PDK_ROOT"):
+        if os.environ.get(variable):
+            prefixes.append((os.environ[variable].rstrip("/"), f"${variable}/"))
+    prefixes.append((flow_home.rstrip("/"), "$FLOW_HOME/"))
+
     values = print_variables(command, sorted(names))
     lines = [f"stage {args.stage}"]
     files = set(args.input)
     for name in sorted(values):
-        lines.append(f"{name}={values[name]}")
+        lines.append(f"{name}={portable(values[name], prefixes)}")
         for word in values[name].split():
             if os.path.isfile(word):
                 files.add(word)
     for path in sorted(files):
         if not os.path.isfile(path):
             sys.exit(f"stamp: missing input {path}")
-        lines.append(f"{file_hash(path)}  {path}")
+        lines.append(f"{file_hash(path)}  {portable(path, prefixes)}")
     manifest = "\n".join(lines) + "\n"
 
     if not args.output.exists() or args.output.read_text() != manifest:
