@@ -461,8 +461,8 @@ def check_spef(report, views):
 # ------------------------------------------------------------------ broken copy
 
 def break_copy(views, folder):
-    """A copy with one LEF pin and one Liberty pin dropped, the M3 obstruction cut
-    back from the die edge, one budget changed
+    """A copy with one LEF pin and one Liberty pin dropped, one setup arc of the SS
+    model shortened, the M3 obstruction cut back from the die edge, one budget changed
     and at_mean_arrival called again in the functional SDC, and one scan input
     left without its delay in the shift SDC"""
     if folder.exists():
@@ -485,6 +485,20 @@ def break_copy(views, folder):
     end = liberty.index('pin("', start + 1)
     (folder / f"{TOP}_FF.lib").unlink()
     (folder / f"{TOP}_FF.lib").write_text(liberty[:start] + liberty[end:])
+
+    # one setup arc of the SS model made 20 ps shorter, for the comparison with the layout
+    liberty = (views / f"{TOP}_SS.lib").read_text()
+    unit_ps = {"1ps": 1.0, "1ns": 1000.0}[re.search(r'time_unit\s*:\s*"?(\w+)"?', liberty).group(1)]
+    pin = liberty.index('pin("coef_data[5]")')
+    arc = liberty.index("timing_type : setup_rising;", pin)
+    if arc > liberty.index('pin("', pin + 1):
+        raise ValueError("coef_data[5] has no setup arc in the SS model")
+    start = liberty.index("values(", arc)
+    end = liberty.index(");", start)
+    values = re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) - 20 / unit_ps:.6g}",
+                    liberty[start:end])
+    (folder / f"{TOP}_SS.lib").unlink()
+    (folder / f"{TOP}_SS.lib").write_text(liberty[:start] + values + liberty[end:])
 
     sdc = (views / f"{TOP}_func.sdc").read_text()
     sdc, count = re.subn(r"^(set_output_delay )530\.0+( .* -max .*\{lvl_data\[5\]\}\]\s*)$", r"\g<1>560.0000\2",

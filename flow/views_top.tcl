@@ -73,5 +73,11 @@ if { [llength $::env(CORNERS)] != 1 } {
 }
 # the model carries no source latency of its own
 set_clock_latency -source 0 [all_clocks]
+
+# check margins for on-chip variation, then the model without derates
+source [file join [file dirname [info script]] model_checks.tcl]
+set margins $::env(RESULTS_DIR)/views_[file rootname [file tail $output]].margins
+dq_check_margins $margins
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW_CORNER) \
   -cell_name $::env(DESIGN_NAME) $output
+exec python3 [file join [file dirname [info script]] model_margins.py] $output $margins >@ stdout

@@ -44,6 +44,11 @@ if { $::env(DQ_VIEW) == "lef" } {
   # the model carries no source latency of its own
   set_clock_latency -source 0 [all_clocks]
   report_parasitic_annotation
+
+  # check margins for on-chip variation, then the model without derates
+  source [file join [file dirname [info script]] model_checks.tcl]
+  set margins $::env(RESULTS_DIR)/views_${source}_[file rootname [file tail $::env(DQ_VIEW_OUTPUT)]].margins
+  dq_check_margins $margins
   write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
     -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
 
@@ -64,4 +69,5 @@ if { $::env(DQ_VIEW) == "lef" } {
     puts -nonewline $channel $text
     close $channel
   }
+  exec python3 [file join [file dirname [info script]] model_margins.py] $::env(DQ_VIEW_OUTPUT) $margins >@ stdout
 }

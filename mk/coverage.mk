@@ -59,12 +59,29 @@ $(XCHECK_DIR)/cells.v:
 		read_liberty -ignore_miss_func $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_2*.lib*);)) \
 		write_verilog -noattr $@"
 
+# $(call xcheck_netlists,NAME,TOP,ENGINE,PLUSARGS) builds the bench on two netlists and runs it
+xcheck_netlists = for netlist in $(2) $(3); do \
+		test -f $$netlist || { echo "$(1): FAIL, no netlist at $$netlist"; exit 1; }; \
+	done; \
+	iverilog -g2012 -o $(XCHECK_DIR)/$(1).vvp -s dq_quant_xcheck_tb $(XCHECK_BENCH) \
+		$(2) $(3) $(XCHECK_MODELS) $(XCHECK_DIR)/cells.v || { echo "$(1): FAIL, the bench does not build"; exit 1; }; \
+	$(call XCHECK_RUN,$(XCHECK_DIR)/$(1).vvp,+skip_level_data $(4),$(XCHECK_DIR)/$(1).log)
+
 xcheck-netlist: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) ## the four-state run on the synthesized netlists, lvl_data aside
-	@for netlist in $(XCHECK_TOP_NETLIST) $(XCHECK_ENGINE_NETLIST); do \
-		test -f $$netlist || { echo "xcheck-netlist: FAIL, no netlist at $$netlist"; exit 1; }; \
-	done
-	iverilog -g2012 -o $(XCHECK_DIR)/netlist.vvp -s dq_quant_xcheck_tb $(XCHECK_BENCH) \
-		$(XCHECK_TOP_NETLIST) $(XCHECK_ENGINE_NETLIST) $(XCHECK_MODELS) $(XCHECK_DIR)/cells.v
-	@$(call XCHECK_RUN,$(XCHECK_DIR)/netlist.vvp,+skip_level_data,$(XCHECK_DIR)/xcheck-netlist.log); \
+	@$(call xcheck_netlists,xcheck-netlist,$(XCHECK_TOP_NETLIST),$(XCHECK_ENGINE_NETLIST)); \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck-netlist.log; then echo "xcheck-netlist: PASS"; \
 	else echo "xcheck-netlist: FAIL, exit $$status, log in $(XCHECK_DIR)/xcheck-netlist.log"; exit 1; fi
+
+# The final netlists hold the scan flops, the tree's buffers and the ECO's cells.
+# scan_en and scan_in are held low by the bench.
+.PHONY: xcheck-final xcheck-final-broken
+xcheck-final: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(TOP_DIR)/final.v $(ENGINE_DIR)/final.v ## the four-state run on both final netlists, lvl_data aside
+	@$(call xcheck_netlists,xcheck-final,$(TOP_DIR)/final.v,$(ENGINE_DIR)/final.v); \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck-final.log; then echo "xcheck-final: PASS"; \
+	else echo "xcheck-final: FAIL, exit $$status, log in $(XCHECK_DIR)/xcheck-final.log"; exit 1; fi
+
+xcheck-final-broken: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(TOP_DIR)/final.v $(ENGINE_DIR)/final.v ## the four-state run on the final netlists must fail with the resets never asserted
+	@$(call xcheck_netlists,xcheck-final-broken,$(TOP_DIR)/final.v,$(ENGINE_DIR)/final.v,+no_reset); \
+	if [ $$status -ne 0 ] && grep -q -E '^XCHECK FAIL [1-9][0-9]* unknown control' $(XCHECK_DIR)/xcheck-final-broken.log; then \
+		echo "xcheck-final-broken: the check failed on unknown control outputs, as it must"; \
+	else echo "xcheck-final-broken: expected a failure on unknown control outputs, got exit $$status"; exit 1; fi

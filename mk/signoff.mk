@@ -37,7 +37,7 @@ signoff: ## both levels to GDS, the whole sign-off of each, then the project's o
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
-PROJECT_CHECKS := check-final flat-timing scan-sim power-ratios
+PROJECT_CHECKS := check-final flat-timing scan-sim power-ratios xcheck-final
 
 signoff-project: ## the project's own checks on both final databases
 	@failed=""; \

@@ -16,7 +16,7 @@ VIEWS_OUTPUTS := $(addprefix $(VIEWS_DIR)/,dq_quant.gds dq_quant.lef dq_quant.v 
 VIEWS_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
 	$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v \
 	$(foreach corner,slow typical fast,$(VIEWS_FINAL)/dq_engine_$(corner).lib) \
-	$(wildcard constraints/dq_quant_*) flow/views_top.tcl flow/abstract_lef.tcl
+	$(wildcard constraints/dq_quant_*) flow/views_top.tcl flow/abstract_lef.tcl flow/model_checks.tcl flow/model_margins.py
 
 # $(call views_session,LEVEL,LOG,CORNERS) runs flow/views_top.tcl in the level's ORFS setup
 views_session = $(call orfs,$(1),$(if $(filter dq_engine,$(1)),$(ENGINE_SDC),$(TOP_SDC)),$(VIEWS_FINAL)) run \
@@ -112,7 +112,8 @@ VIEWS_BROKEN_FAILS := 'FAIL  lef          pins match the netlist' 'FAIL  lef    
 	'FAIL  liberty FF   pins match the netlist' \
 	'FAIL  sdc func     delays equal the budgets' 'FAIL  sdc func     stands alone' \
 	'FAIL  sdc shift    every port constrained' \
-	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  check_setup: Warning: There is 1 unconstrained endpoint.'
+	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  check_setup: Warning: There is 1 unconstrained endpoint.' \
+	'FAIL  model SS dq_quant'
 
 # $(call views_sta_step,FOLDER,MODE,CORNER) is one session with its result line, for a recipe
 views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
@@ -120,23 +121,73 @@ views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
 	grep -h -E '^(PASS|FAIL)  sta' $$log || echo "FAIL  sta $(2) $(3)  stopped, see $$log"; \
 	grep -q '^PASS  sta' $$log || failed=1;
 
-check-views: views ## pins of the LEF, GDS, netlist and Liberty, and the SDC's budgets; each SDC read in plain sta
+# ---------------------------------------------------------------- models against the layout
+
+# Each Liberty model is timed against its own level's netlist with the delivered
+# parasitics and 5% derate, port by port, at SS and FF (Chip integration, Views).
+MODEL_LEVELS := dq_engine dq_quant
+MODEL_CORNERS := SS FF
+MODEL_TOLERANCE_PS ?= 3
+MODEL_LOAD_FF := 10
+MODEL_DIR := $(VIEWS_CHECK_DIR)/models
+
+# $(call model_ports,FOLDER,LEVEL,CORNER,OUT) lists the ports of the folder's model and writes its wrapper
+model_ports = $(PYTHON) flow/model_ports.py --netlist $(1)/$(2).v --module $(2) --model $(1)/$(2)_$(3).lib \
+	--wrapper $(4)_wrapper.v --ports $(4).ports
+
+# $(call model_session,LIBS,VERILOG,TOP,PORTS,OUT,SPEF,ENGINE_SPEF) times every port in one sta session
+model_session = PORT_LIBS="$(1)" PORT_VERILOG="$(2)" PORT_TOP=$(3) PORT_LIST=$(4) PORT_OUTPUT=$(5) \
+	PORT_LOAD_FF=$(MODEL_LOAD_FF) PORT_SPEF=$(6) PORT_ENGINE_SPEF=$(7) \
+	PORT_ENGINES="$(if $(7),$(FLAT_ENGINES))" \
+	sta -no_init -no_splash -threads 1 -exit flow/port_timing.tcl > $(basename $(5)).log 2>&1 \
+	|| { echo "FAIL  model $(notdir $(basename $(5)))  the session stopped, see $(basename $(5)).log"; exit 1; }
+
+# the netlist's own timing, one session for each level and corner
+$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(level)_$(corner)_netlist.tsv)): \
+$(MODEL_DIR)/%_netlist.tsv: $(VIEWS_OUTPUTS) flow/port_timing.tcl flow/model_ports.py
+	@mkdir -p $(MODEL_DIR)
+	@level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	$(call model_ports,$(VIEWS_DIR),$$level,$$corner,$(MODEL_DIR)/$*) && \
+	$(call model_session,$$(case $$corner in SS) echo "$(FLAT_LIBS_slow)" ;; *) echo "$(FLAT_LIBS_fast)" ;; esac),\
+		$$(case $$level in dq_quant) echo "$(VIEWS_DIR)/dq_engine.v $(VIEWS_DIR)/dq_quant.v" ;; *) echo "$(VIEWS_DIR)/dq_engine.v" ;; esac),\
+		$$level,$(MODEL_DIR)/$*.ports,$@.new,$(VIEWS_DIR)/$${level}_$$corner.spef,\
+		$$(case $$level in dq_quant) echo "$(VIEWS_DIR)/dq_engine_$$corner.spef" ;; esac)) && mv $@.new $@
+
+# $(call model_compare,FOLDER,LEVEL,CORNER) times the folder's model in its wrapper and compares
+model_compare = out=$(MODEL_DIR)/$(notdir $(1))_$(2)_$(3); \
+	$(call model_ports,$(1),$(2),$(3),$${out}) && \
+	$(call model_session,$(1)/$(2)_$(3).lib,$${out}_wrapper.v,$(2)_wrapper,$${out}.ports,$${out}_model.tsv) && \
+	$(PYTHON) flow/compare_ports.py --netlist $(MODEL_DIR)/$(2)_$(3)_netlist.tsv --model $${out}_model.tsv \
+		--label "$(3) $(2)" --tolerance-ps $(MODEL_TOLERANCE_PS) --table $${out}_table.txt || failed=1;
+
+MODEL_NETLIST_TIMING := $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(level)_$(corner)_netlist.tsv))
+
+.PHONY: check-models
+check-models: $(MODEL_NETLIST_TIMING) ## each Liberty model of both levels against its netlist with parasitics, port by port, at SS and FF
+	@failed=0; \
+	$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(call model_compare,$(VIEWS_DIR),$(level),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "check-models: failed"; exit 1; fi
+
+check-views: views $(MODEL_NETLIST_TIMING) ## pins of the LEF, GDS, netlist and Liberty, the SDC's budgets, each SDC read in plain sta, and each model against its netlist
 	@$(views_gate_copies)
 	@failed=0; \
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) || failed=1; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF,$(call views_sta_step,$(VIEWS_DIR),$(mode),$(corner)))) \
+	$(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(call model_compare,$(VIEWS_DIR),$(level),$(corner)))) \
 	if [ $$failed -ne 0 ]; then echo "check-views: failed"; exit 1; fi
 
 # The broken copy must fail each planted fault by name, so that a crash is no
 # pass. Its SDCs must fail in plain sta too, one unread and one unconstrained.
-check-views-broken: views ## the view check must fail on a copy with a LEF pin, a Liberty pin, a budget, a delay and the mean-arrival call broken
+check-views-broken: views $(MODEL_DIR)/dq_quant_SS_netlist.tsv ## the view check must fail on a copy with a LEF pin, a Liberty pin, a model arc, a budget, a delay and the mean-arrival call broken
 	@$(views_gate_copies)
 	@failed=0; \
 	$(CHECK_VIEWS) --views $(VIEWS_DIR) --break $(VIEWS_BROKEN) > $(VIEWS_CHECK_DIR)/broken.txt; \
 	status=$$?; \
 	$(foreach mode,$(VIEW_MODES),$(call views_sta_step,$(VIEWS_BROKEN),$(mode),SS)) \
-	cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log | grep -E '^(PASS|FAIL|note|ERROR)' \
-		> $(VIEWS_CHECK_DIR)/broken_all.txt; \
+	{ $(call model_compare,$(VIEWS_BROKEN),dq_quant,SS) } > $(VIEWS_CHECK_DIR)/broken_model.txt 2>&1; \
+	cat $(VIEWS_CHECK_DIR)/broken_model.txt; \
+	cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/broken_model.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log \
+		| grep -E '^(PASS|FAIL|note|ERROR)' > $(VIEWS_CHECK_DIR)/broken_all.txt; \
 	missed=""; \
 	for line in $(VIEWS_BROKEN_FAILS); do grep -q -F "$$line" $(VIEWS_CHECK_DIR)/broken_all.txt || missed="$$missed; $$line"; done; \
 	cat $(VIEWS_CHECK_DIR)/broken.txt; \

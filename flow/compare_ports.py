@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Hold a level's timing model to its netlist's own timing, port by port."""
+
+import argparse
+import sys
+
+CHECKS = {"input": ("setup", "hold"), "output": ("latest", "earliest")}
+CLASS_ORDER = ("coefficient", "level", "context", "configuration", "scan")
+
+
+def read(path):
+    rows = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 6:
+            sys.exit(f"compare_ports: {path}:{number}: {len(fields)} fields, not 6")
+        name, direction, clock, port_class, late, early = fields
+        rows[name] = (direction, clock, port_class, late, early)
+    if not rows:
+        sys.exit(f"compare_ports: {path} lists no port")
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--model", required=True)
+    parser.add_argument("--label", required=True, help="view and level, as printed")
+    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--table", help="write the worst difference by class and check here")
+    args = parser.parse_args()
+
+    netlist = read(args.netlist)
+    model = read(args.model)
+    problems = []
+    if set(netlist) != set(model):
+        problems.append(f"ports differ: {sorted(set(netlist) ^ set(model))[:8]}")
+
+    # model minus netlist: positive where the model is kinder than the layout
+    worst = {}
+    compared = 0
+    for name in sorted(set(netlist) & set(model)):
+        direction, clock, port_class, *slacks = netlist[name]
+        model_slacks = model[name][3:]
+        for check, layout, modelled in zip(CHECKS[direction], slacks, model_slacks):
+            if (layout == "none") != (modelled == "none"):
+                problems.append(f"{name} {check}: {layout} on the netlist, {modelled} on the model")
+                continue
+            if layout == "none":
+                continue
+            compared += 1
+            difference = float(modelled) - float(layout)
+            key = (port_class, direction, check)
+            if key not in worst or abs(difference) > abs(worst[key][0]):
+                worst[key] = (difference, name, float(layout))
+            if abs(difference) > args.tolerance_ps:
+                problems.append(f"{name} {check}: {float(layout):+.2f} ps on the netlist, "
+                                f"{float(modelled):+.2f} ps on the model")
+    if not compared:
+        problems.append("no port has a timed path on both")
+
+    lines = [f"{'class':14} {'direction':9} {'check':9} {'model - netlist':>16}  port (netlist slack)"]
+    for key in sorted(worst, key=lambda key: (CLASS_ORDER.index(key[0]) if key[0] in CLASS_ORDER else 99, key)):
+        difference, name, layout = worst[key]
+        lines.append(f"{key[0]:14} {key[1]:9} {key[2]:9} {difference:+13.2f} ps  {name} ({layout:+.2f} ps)")
+    if args.table:
+        with open(args.table, "w") as out:
+            out.write("\n".join(lines) + "\n")
+
+    status = "FAIL" if problems else "PASS"
+    print(f"{status}  model {args.label:16} {compared} port checks within {args.tolerance_ps:g} ps of the netlist")
+    for problem in problems[:8]:
+        print(f"        {problem}")
+    if len(problems) > 8:
+        print(f"        ... {len(problems) - 8} more")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
