@@ -26,7 +26,10 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--label", required=True, help="view and level, as printed")
-    parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--tolerance-ps", type=float, required=True,
+                        help="for input setup and hold and the latest output arrival")
+    parser.add_argument("--early-tolerance-ps", type=float, required=True,
+                        help="for the earliest output arrival, which the model gives from the latest path")
     parser.add_argument("--table", help="write the worst difference by class and check here")
     args = parser.parse_args()
 
@@ -53,7 +56,8 @@ def main():
             key = (port_class, direction, check)
             if key not in worst or abs(difference) > abs(worst[key][0]):
                 worst[key] = (difference, name, float(layout))
-            if abs(difference) > args.tolerance_ps:
+            tolerance = args.early_tolerance_ps if check == "earliest" else args.tolerance_ps
+            if abs(difference) > tolerance:
                 problems.append(f"{name} {check}: {float(layout):+.2f} ps on the netlist, "
                                 f"{float(modelled):+.2f} ps on the model")
     if not compared:
@@ -68,7 +72,8 @@ def main():
             out.write("\n".join(lines) + "\n")
 
     status = "FAIL" if problems else "PASS"
-    print(f"{status}  model {args.label:16} {compared} port checks within {args.tolerance_ps:g} ps of the netlist")
+    print(f"{status}  model {args.label:16} {compared} port checks within {args.tolerance_ps:g} ps of the netlist, "
+          f"earliest outputs within {args.early_tolerance_ps:g} ps")
     for problem in problems[:8]:
         print(f"        {problem}")
     if len(problems) > 8:

@@ -1,11 +1,10 @@
 # On-chip variation for the check arcs of a timing model
 #
 # write_timing_model times the setup and hold arcs of the inputs without the
-# session's derates, so a level that reads the model sees its inputs about 5% of
-# the inner clock and data paths more kindly than its netlist. dq_check_margins
-# takes, for each input, the slack that the derates cost its worst path, and
-# unsets the derates so that the model is written without them. The margins are
-# then added to the written arcs by flow/model_margins.py.
+# session's derates, so a level that reads the model would see its inputs about
+# 5% of the inner clock and data paths more kindly than its netlist.
+# dq_check_margins takes, for each input, the slack that the derates cost its
+# worst path, and flow/model_margins.py adds it to the written arcs.
 
 proc dq_port_slack { port min_max } {
   set worst ""
@@ -30,7 +29,17 @@ proc dq_port_slacks { ports } {
 }
 
 proc dq_check_margins { path } {
+  # The constraints count the input delays from a register's clock pin, whose
+  # latency the derates would move too. The model's arcs count from the clock
+  # pin, so here every input starts at each clock's own edge.
   set inputs [all_inputs -no_clocks]
+  unset_input_delay $inputs
+  set add {}
+  foreach clock [all_clocks] {
+    set_input_delay 0 -clock $clock {*}$add $inputs
+    set add -add_delay
+  }
+
   set derated [dq_port_slacks $inputs]
   unset_timing_derate
   set plain [dq_port_slacks $inputs]

@@ -74,10 +74,14 @@ if { [llength $::env(CORNERS)] != 1 } {
 # the model carries no source latency of its own
 set_clock_latency -source 0 [all_clocks]
 
-# check margins for on-chip variation, then the model without derates
+# write_timing_model adds the driver's delay into each table load to an
+# arrival that already drove the session's load, so the outputs carry none.
+set_load 0 [all_outputs]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW_CORNER) \
+  -cell_name $::env(DESIGN_NAME) $output
+
+# check margins for on-chip variation
 source [file join [file dirname [info script]] model_checks.tcl]
 set margins $::env(RESULTS_DIR)/views_[file rootname [file tail $output]].margins
 dq_check_margins $margins
-write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW_CORNER) \
-  -cell_name $::env(DESIGN_NAME) $output
 exec python3 [file join [file dirname [info script]] model_margins.py] $output $margins >@ stdout

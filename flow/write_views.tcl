@@ -45,12 +45,16 @@ if { $::env(DQ_VIEW) == "lef" } {
   set_clock_latency -source 0 [all_clocks]
   report_parasitic_annotation
 
-  # check margins for on-chip variation, then the model without derates
+  # write_timing_model adds the driver's delay into each table load to an
+  # arrival that already drove the session's load, so the outputs carry none.
+  set_load 0 [all_outputs]
+  write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
+    -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
+
+  # check margins for on-chip variation
   source [file join [file dirname [info script]] model_checks.tcl]
   set margins $::env(RESULTS_DIR)/views_${source}_[file rootname [file tail $::env(DQ_VIEW_OUTPUT)]].margins
   dq_check_margins $margins
-  write_timing_model -library_name $::env(DESIGN_NAME)_$::env(DQ_VIEW) \
-    -cell_name $::env(DESIGN_NAME) $::env(DQ_VIEW_OUTPUT)
 
   set channel [open $::env(DQ_VIEW_OUTPUT)]
   set text [read $channel]

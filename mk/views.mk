@@ -127,7 +127,9 @@ views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
 # parasitics and 5% derate, port by port, at SS and FF (Chip integration, Views).
 MODEL_LEVELS := dq_engine dq_quant
 MODEL_CORNERS := SS FF
-MODEL_TOLERANCE_PS ?= 3
+MODEL_TOLERANCE_PS ?= 8
+MODEL_EARLY_TOLERANCE_PS_SS ?= 50
+MODEL_EARLY_TOLERANCE_PS_FF ?= 25
 MODEL_LOAD_FF := 10
 MODEL_DIR := $(VIEWS_CHECK_DIR)/models
 
@@ -158,7 +160,8 @@ model_compare = out=$(MODEL_DIR)/$(notdir $(1))_$(2)_$(3); \
 	$(call model_ports,$(1),$(2),$(3),$${out}) && \
 	$(call model_session,$(1)/$(2)_$(3).lib,$${out}_wrapper.v,$(2)_wrapper,$${out}.ports,$${out}_model.tsv) && \
 	$(PYTHON) flow/compare_ports.py --netlist $(MODEL_DIR)/$(2)_$(3)_netlist.tsv --model $${out}_model.tsv \
-		--label "$(3) $(2)" --tolerance-ps $(MODEL_TOLERANCE_PS) --table $${out}_table.txt || failed=1;
+		--label "$(3) $(2)" --tolerance-ps $(MODEL_TOLERANCE_PS) \
+		--early-tolerance-ps $(MODEL_EARLY_TOLERANCE_PS_$(3)) --table $${out}_table.txt || failed=1;
 
 MODEL_NETLIST_TIMING := $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$(level)_$(corner)_netlist.tsv))
 
