@@ -31,12 +31,27 @@ proc dq_port_slacks { ports } {
 proc dq_check_margins { path } {
   # The constraints count the input delays from a register's clock pin, whose
   # latency the derates would move too. The model's arcs count from the clock
-  # pin, so here every input starts at each clock's own edge.
+  # pin, so each such delay is replaced by 0 from its clock's own edge. OpenSTA
+  # cannot remove a delay with a reference pin, only replace it on the same
+  # clock, so the sign-off helper's record of them names the clock.
+  set replaced {}
+  foreach {pin clocks} $::clock_arrival::referenced {
+    if { [dict size $clocks] != 1 } {
+      error "views: [sta::get_full_name $pin] has input delays on [dict size $clocks] clocks"
+    }
+    lassign [split [lindex [dict keys $clocks] 0] ,] clock
+    set_input_delay 0 -clock [sta::get_name $clock] [get_ports [sta::get_full_name $pin]]
+    lappend replaced [sta::get_full_name $pin]
+  }
   set inputs [all_inputs -no_clocks]
-  unset_input_delay $inputs
+
+  # the other inputs start at every clock's edge
+  set others [lmap port $inputs { expr { [get_full_name $port] in $replaced ? [continue] : $port } }]
   set add {}
   foreach clock [all_clocks] {
-    set_input_delay 0 -clock $clock {*}$add $inputs
+    if { [llength $others] } {
+      set_input_delay 0 -clock $clock {*}$add $others
+    }
     set add -add_delay
   }
 
