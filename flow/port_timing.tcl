@@ -44,8 +44,10 @@ if {[llength $unlinked]} {
 # parasitics, the level's nets and then each engine copy at its own path
 if {$spef ne ""} {
   read_spef $spef
-  foreach engine $engines {
-    read_spef -path $engine $engine_spef
+  if {$engine_spef ne ""} {
+    foreach engine $engines {
+      read_spef -path $engine $engine_spef
+    }
   }
 }
 

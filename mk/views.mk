@@ -140,7 +140,7 @@ model_ports = $(PYTHON) flow/model_ports.py --netlist $(1)/$(2).v --module $(2) 
 # $(call model_session,LIBS,VERILOG,TOP,PORTS,OUT,SPEF,ENGINE_SPEF) times every port in one sta session
 model_session = PORT_LIBS="$(1)" PORT_VERILOG="$(2)" PORT_TOP=$(3) PORT_LIST=$(4) PORT_OUTPUT=$(5) \
 	PORT_LOAD_FF=$(MODEL_LOAD_FF) PORT_SPEF=$(6) PORT_ENGINE_SPEF=$(7) \
-	PORT_ENGINES="$(if $(7),$(FLAT_ENGINES))" \
+	PORT_ENGINES="$(FLAT_ENGINES)" \
 	sta -no_init -no_splash -threads 1 -exit flow/port_timing.tcl > $(basename $(5)).log 2>&1 \
 	|| { echo "FAIL  model $(notdir $(basename $(5)))  the session stopped, see $(basename $(5)).log"; exit 1; }
 
@@ -149,11 +149,12 @@ $(foreach level,$(MODEL_LEVELS),$(foreach corner,$(MODEL_CORNERS),$(MODEL_DIR)/$
 $(MODEL_DIR)/%_netlist.tsv: $(VIEWS_OUTPUTS) flow/port_timing.tcl flow/model_ports.py
 	@mkdir -p $(MODEL_DIR)
 	@level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
-	$(call model_ports,$(VIEWS_DIR),$$level,$$corner,$(MODEL_DIR)/$*) && \
-	$(call model_session,$$(case $$corner in SS) echo "$(FLAT_LIBS_slow)" ;; *) echo "$(FLAT_LIBS_fast)" ;; esac),\
-		$$(case $$level in dq_quant) echo "$(VIEWS_DIR)/dq_engine.v $(VIEWS_DIR)/dq_quant.v" ;; *) echo "$(VIEWS_DIR)/dq_engine.v" ;; esac),\
-		$$level,$(MODEL_DIR)/$*.ports,$@.new,$(VIEWS_DIR)/$${level}_$$corner.spef,\
-		$$(case $$level in dq_quant) echo "$(VIEWS_DIR)/dq_engine_$$corner.spef" ;; esac)) && mv $@.new $@
+	if [ $$corner = SS ]; then libs="$(FLAT_LIBS_slow)"; else libs="$(FLAT_LIBS_fast)"; fi; \
+	verilog=$(VIEWS_DIR)/dq_engine.v; engine_spef=; \
+	if [ $$level = dq_quant ]; then verilog="$$verilog $(VIEWS_DIR)/dq_quant.v"; engine_spef=$(VIEWS_DIR)/dq_engine_$$corner.spef; fi; \
+	$(call model_ports,$(VIEWS_DIR),$${level},$${corner},$(MODEL_DIR)/$*) && \
+	$(call model_session,$$libs,$$verilog,$${level},$(MODEL_DIR)/$*.ports,$@.new,$(VIEWS_DIR)/$${level}_$${corner}.spef,$$engine_spef) \
+	&& mv $@.new $@
 
 # $(call model_compare,FOLDER,LEVEL,CORNER) times the folder's model in its wrapper and compares
 model_compare = out=$(MODEL_DIR)/$(notdir $(1))_$(2)_$(3); \
