@@ -36,9 +36,12 @@ foreach netlist $netlists {
 if {![link_design -no_black_boxes $top]} {
   error "port_timing: $top does not link"
 }
-set unlinked [get_cells -quiet -hierarchical -filter "is_hierarchical == 0 && liberty_cell == NULL" *]
-if {[llength $unlinked]} {
-  error "port_timing: [llength $unlinked] instances have no Liberty cell"
+set unlinked 0
+foreach instance [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+  if {[get_property $instance liberty_cell] eq "NULL"} { incr unlinked }
+}
+if {$unlinked} {
+  error "port_timing: $unlinked instances have no Liberty cell"
 }
 
 # parasitics, the level's nets and then each engine copy at its own path
@@ -72,7 +75,7 @@ foreach clock $clocks {
 }
 set_propagated_clock [all_clocks]
 if {[llength [all_clocks]] > 1} {
-  set_clock_groups -asynchronous {*}[lmap clock [all_clocks] { list -group $clock }]
+  set_clock_groups -asynchronous {*}[concat {*}[lmap clock [all_clocks] { list -group [get_name $clock] }]]
 }
 
 # on-chip variation as in sign-off, and 10% on the ring macros' typical view
