@@ -75,13 +75,13 @@ xcheck-netlist: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) ## the fo
 # The final netlists hold the scan flops, the tree's buffers and the ECO's cells.
 # scan_en and scan_in are held low by the bench.
 .PHONY: xcheck-final xcheck-final-broken
-xcheck-final: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(TOP_DIR)/final.v $(ENGINE_DIR)/final.v ## the four-state run on both final netlists, lvl_data aside
-	@$(call xcheck_netlists,xcheck-final,$(TOP_DIR)/final.v,$(ENGINE_DIR)/final.v); \
+xcheck-final: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(BUILD)/dq_quant/final.v $(BUILD)/dq_engine/final.v ## the four-state run on both final netlists, lvl_data aside
+	@$(call xcheck_netlists,xcheck-final,$(BUILD)/dq_quant/final.v,$(BUILD)/dq_engine/final.v); \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck-final.log; then echo "xcheck-final: PASS"; \
 	else echo "xcheck-final: FAIL, exit $$status, log in $(XCHECK_DIR)/xcheck-final.log"; exit 1; fi
 
-xcheck-final-broken: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(TOP_DIR)/final.v $(ENGINE_DIR)/final.v ## the four-state run on the final netlists must fail with the resets never asserted
-	@$(call xcheck_netlists,xcheck-final-broken,$(TOP_DIR)/final.v,$(ENGINE_DIR)/final.v,+no_reset); \
+xcheck-final-broken: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(BUILD)/dq_quant/final.v $(BUILD)/dq_engine/final.v ## the four-state run on the final netlists must fail with the resets never asserted
+	@$(call xcheck_netlists,xcheck-final-broken,$(BUILD)/dq_quant/final.v,$(BUILD)/dq_engine/final.v,+no_reset); \
 	if [ $$status -ne 0 ] && grep -q -E '^XCHECK FAIL [1-9][0-9]* unknown control' $(XCHECK_DIR)/xcheck-final-broken.log; then \
 		echo "xcheck-final-broken: the check failed on unknown control outputs, as it must"; \
 	else echo "xcheck-final-broken: expected a failure on unknown control outputs, got exit $$status"; exit 1; fi
