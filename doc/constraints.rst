@@ -53,7 +53,9 @@ session with one corner loaded. The final engine is extracted and its SPEF is
 read back before the model is written, because the extraction alone does not
 annotate the timer. The views of R05 were written without that step, so they
 had no wire delay at all (the slow view's clock-to-output on ``lvl_first`` was
-447 ps, against the engine's own mean clock arrival of 511 ps).
+447 ps, against the engine's own mean clock arrival of 511 ps). The model
+writer also leaves out the derates, so the slack that they cost each input is
+added to its setup and hold arcs afterwards (Chip integration, Views).
 
 Engine budgets
 --------------

@@ -270,7 +270,21 @@ took the slow corner's clock-to-output. The model's session reads the
 constraints without ``set_driving_cell``, because write_timing_model would
 count the driving cell's delay into every arc, the clock's too, and it sets the
 source latency to 0. The parasitics are extracted from the final database as
-the flow extracts them and read back before the model is written. The LEF is
+the flow extracts them and read back before the model is written. The outputs
+carry no load while the model is written, because write_timing_model adds the
+driver's delay into each load of its table to an arrival that has already
+driven the session's load, and with the constraints' 10 fF every output arc
+came out about 25 ps late at SS.
+
+write_timing_model ignores the session's derates, so on its own it would time
+each input's setup and hold checks without the 5% on-chip variation of the
+inner clock and data paths. The session therefore times every input with and
+without the derates, each input delay counted from its clock's own edge, and
+adds the slack that the derates cost to that input's setup and hold arcs.
+In the engine the setup margins run from 26 to 49 ps at SS, the largest on
+``coef_last``, and the hold margins up to 39 ps. The clock-to-output arcs are written
+without derates, because the level that reads the model derates them as cell
+delays. The engine's models for the top are made the same way. The LEF is
 write_abstract_lef with every occupied layer obstructed, widened afterwards to
 the whole die, since the tool stops the obstructions 0.78 um short of the north
 edge. The layers above the signal pins are the exception. Their obstruction
@@ -333,9 +347,45 @@ clock that the SDC gives the port (a bounded crossing aside), and every input
 and output delay of both SDCs to equal the budget of the sign-off limits. It
 also reads each SDC in plain ``sta`` at SS and FF, where any warning of the
 reader or of ``check_setup`` fails (the missing input delays of the two resets
-aside). ``make check-views-broken`` plants eight faults in a copy and must see
-each fail by name. The models are not compared with the layout's own timing,
-and TT is not read in ``sta``.
+aside). ``make check-views-broken`` plants nine faults in a copy and must see
+each fail by name. TT is not read in ``sta``.
+
+The models against the layout. ``make check-views`` also times every SS and FF
+model of both levels against its own netlist, port by port. The netlist side
+reads the delivered netlists and SPEF, the top's with the engine netlist in
+each copy, and the model side holds the model as one cell in a wrapper with
+the same ports. Both sessions get the same constraints: each clock at its pin
+with no source latency, the two clocks asynchronous, 5% derate early and
+late (10% on the ring macros), ``scan_en`` at 0, 10 fF on every output, and
+every port at 0 from the clock that the model relates it to. Each input's
+worst setup and hold slack and each output's latest and earliest arrival
+must then agree within the tolerances below, and the broken copy shortens one
+setup arc of the top's SS model by 20 ps, which must fail.
+
+========================  ==========  ==========  ===================================================
+check                     SS          FF          where the difference comes from
+========================  ==========  ==========  ===================================================
+input setup and hold      8 ps        8 ps        the model's check arcs are scalars, taken with an
+                                                  ideal input and clock slew
+latest output arrival     8 ps        8 ps        the model evaluates the driver's table at the
+                                                  external load alone, so an output net's own wire
+                                                  reads early (6.4 ps on the engine's 14 fF
+                                                  ``scan_out[3]`` net at FF)
+earliest output arrival   50 ps       25 ps       the model has one arc per output, from its latest
+                                                  path
+========================  ==========  ==========  ===================================================
+
+The last row is a limit of the model, not of the layout. An output whose
+earliest and latest paths differ changes earlier than the model says, so the
+chip's hold checks on paths from the block's outputs must keep that margin, or
+be timed on the netlist. The top's own sign-off reads the engines' outputs the
+same way, and flat timing, which uses the engine netlists, covers them.
+
+On R24 both engine models pass. The top's models pass on the coefficient,
+level and context ports and fail on two classes: the configuration inputs,
+which the constraints bound with ``set_max_delay`` and which the model times
+at their far side with no hold arc, and the scan ports, which differ by up to
+54 ps for a cause not yet traced (run R24).
 
 Estimates and limits
 --------------------
@@ -349,10 +399,11 @@ Estimates and limits
   cells in the GDS are empty. The chip's GDS, DRC and LVS need the real
   memories.
 * The engine budgets inside the block are estimates, checked by flat timing
-  (Timing constraints, Engine budgets). On R21 flat timing passes in both modes
-  at SS and FF, with +73.4 ps on the lane inputs. The engine's views carry no
-  on-chip variation in their setup checks, so the top's own timing reads the
-  lane inputs about 50 ps more kindly than flat timing.
+  (Timing constraints, Engine budgets). On R24 flat timing passes in both modes
+  at SS and FF, with +37.9 ps on the lane inputs (``coef_last`` into engine
+  1), and the top's own sign-off reads +39.0 ps on the same path, on the
+  engine models with their margins. On R21's models the top's own timing read
+  the lane inputs about 50 ps more kindly than flat timing.
 * The timing models list ``VDD`` and ``VSS`` as plain input pins, as
   write_timing_model writes them. They carry no arc and may be left
   unconnected in the chip's netlist.

@@ -311,3 +311,36 @@ the stale pending row of the record itself, 25 checks passed).
      -
      -
      - r22_top_survivors.rst
+   * - R23
+     - dq_quant
+     - bdc969f
+     - mutants of the main bench alone, patience 3, 12 and 48, and with an RTL assertion
+     -
+     -
+     -
+     -
+     -
+     -
+     - r23_top_mutants.rst
+   * - R24
+     - dq_engine
+     - 9d2e30e, clean clone; views at d5c5ed1
+     - whole sign-off, record and release: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +5.1
+     - 0
+     - clean
+     - 5,650 (cells)
+     - r24_models_build.rst
+   * - R24
+     - dq_quant
+     - d5c5ed1, from floorplan in the same clone
+     - whole sign-off: SIGNOFF FAIL on signal slew (3 pins) and clock slew at TT (1 pin)
+     - +30.2
+     - 0
+     - +5.4
+     - 0
+     - clean; no router marker
+     - 1,754 (cells)
+     - r24_models_build.rst

@@ -16,26 +16,26 @@ report in `doc/power.rst` and the chip integration notes in
 
 ## Status
 
-Release 1.0 is commit `cd77056`, with the documents that follow it. Both
-levels are **signed off** from a clean clone (run R21): `make signoff` on
-commit `a57eb03` built both to GDS, and the engine's sign-off run ended
-SIGNOFF PASS. The top's first sign-off run failed only on the pending row of
-its old router marker, which the new top no longer has. With the row removed
-(`cd77056`), `make signoff-top signoff-project` in the same clone, which
-rebuilt nothing, ended SIGNOFF PASS on the top with all 29 of its checks, and
-the project's own checks pass on both final databases. `signoff run --release`
-passes on the engine (at `a57eb03`). On the top (at `cd77056`) it fails on
-the mutants alone, 28 checks passing. A release counts the main bench without
-the clock-gate rules, and there the top catches 23 of 30 against 26 (R22).
+Release 1.0 is commit `cd77056`, with the documents that follow it, and it
+stays the signed-off release. Both levels were **signed off** there from a
+clean clone (run R21): SIGNOFF PASS on the engine and on the top with all 29
+checks, and the project's own checks passing. `signoff run --release` passes
+on the engine. On the top it fails on the mutants alone, because a release
+counts the main bench without the clock-gate rules (23 of 30 against 26).
+The table below gives release 1.0's figures, from R21.
 
-The engine came out byte for byte as R18. The top was built again on a new
-engine abstract, which ends the M5 and M6 obstructions at the engine's core
-and lists its own shapes in the band outside it (R20), and it routed clean.
-The RTL is frozen at commit `ae09ac7` (Adularia-DQ quantizer specification).
-The figures below come from R21 unless the table says otherwise. The commits
-after `a57eb03` change no input of the flow. The figures recorded in
-`runs/signoff.csv` are R18's, and R21's sign-off runs passed their record
-check against them on both levels.
+Release 1.0.1 is not reached. Its timing models now carry the derate in
+their check arcs and are held to the netlist's own timing (Chip integration,
+Views), and a new top was built on them (run R24, commits `9d2e30e` to
+`d5c5ed1` in one clone). The engine stays signed off at R24 (sign-off,
+`--record` and `--release` all SIGNOFF PASS). The new top's sign-off run fails
+on two bars, both in `signoff/pending`: three pins of the rate-table bus over
+the 320 ps slew limit at SS (worst 356.3 ps) and one clock pin at 66.9 ps
+against 60 ps at TT. On R24 the top's own sign-off reads the lane inputs at
++39.0 ps where flat timing reads +37.9 ps, against about 50 ps apart on R21's
+models. The RTL stays frozen at commit `ae09ac7` (Adularia-DQ quantizer
+specification). `runs/signoff.csv` holds R24's figures: the engine's from a
+passing `--record` run, the top's from its failing one.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
@@ -80,35 +80,48 @@ the top's port buffers, slew, lane budget and clock tree (R13, R18), the top's
 IR drop with the engines' current (R14), flat timing with the top's own port
 reference (R12), the engine abstract at its pin edges (R20), gate-level scan
 and power checks, the power report (`doc/power.rst`), `make views` with its
-check, the chip integration notes (Chip integration), and CI.
+check, the chip integration notes (Chip integration), timing models whose
+check arcs carry the derate, so that the top's own sign-off reads the lane
+inputs as flat timing does (R24), stage manifests that read alike in any
+checkout, and CI.
 
 Open:
 
-- A release counts the main bench alone, and there the top's mutants are 23
-  of 30 against 26 (R22), so the top's release run fails on that check alone.
-  Four of the seven survivors are clock-gate mutants, and so is the one
-  survivor of the control draw. Simulated beside an unmutated top in all eleven bench runs, none of
-  the five changes an output, because each only reloads held values, and the
-  specification defines no reset value that a block could read first. The
-  clock-gate rules catch all five (R17), but they bind into the gate cells,
-  which sign-off does not allow in the main bench. The other three force
-  carry-save bits below the bits that a branch cost drops, or invert a
-  context-RAM bit that the converter never reads.
-- The figures in `runs/signoff.csv` are R18's. R21's sign-off runs passed the
-  record check against them, and a `signoff run --record` on R21 was not made.
-- The engine's timing views carry no on-chip variation in their setup checks,
-  so the top's own sign-off reads the lane inputs about 50 ps more kindly than
-  flat timing does (R12). Flat timing passes on R21 (table above).
-- The top's clock tree in R21 has 89.7 ps of skew and 0.861 mW of clock power
-  at full load, against 55.7 ps and 0.711 mW in R18, with the same clock
-  scripts. The cause was not traced.
+- The top's release bar on mutants: 23 of 30 on the main bench against 26,
+  tried three ways (R17, R22, R23). The survivors change no output at the
+  ports (R22). Patience 3, 12 and 48 gave the same verdicts, since every
+  survivor's proof runs under a fixed 20-second CPU limit whatever the
+  setting, and assertions in the RTL never reach the mutant runs, whose read
+  drops them (R23).
+- R24's top fails signal slew on three pins of the `tbl_data` bus and clock
+  slew at TT on one `u_config` lambda flop (`signoff/pending`). Release 1.0.1
+  needs a top that meets both, then `make signoff`, `make views check-views`
+  and both release runs from one clean clone at one commit.
+- `make check-views` fails on R24's top models at the configuration inputs,
+  which the model writer times at their far side with no hold arc, and at the
+  scan ports, up to 54 ps apart from the netlist for a cause not yet traced.
+  Both engine models pass. The models give each output one arc, from its
+  latest path, so the earliest output arrival is a stated hold margin (50 ps
+  at SS, 25 ps at FF) and not a fix.
+- The four-state run on the final netlists (`make xcheck-final`, now part of
+  `make signoff`) fails: `scan_out` reads X, since the last flop of a chain has
+  no reset. No control output is unknown.
+- The top's clock skew moves between builds with the same scripts (55.7 ps in
+  R18, 89.7 ps in R21, 80.8 ps in R24). The engine abstract moves the tree
+  stage's own skew by about 10 ps, and no single step was found (R24).
+- The router's standalone checker reads 66 markers along the engines' east
+  edges on R24's routed top. Looked up in the merged GDS, none is a fault:
+  61 are among the top's own shapes that the kit's DRC deck passes, and 5 are
+  against the engine's abstract alone (R24).
 - The traceback stays at the engine's west end. A region beside its ring
   macros shortened its scan hops but cost 35 ps at placement and overflowed
   global route (R16).
 - The engine's clock latency comes from three gated trees in a row, and is
   not changed (R19).
-- The stage manifests hold absolute paths, so a build folder moved to another
-  checkout reruns every stage once.
+
+The stage manifests now name paths relative to the checkout, the flow and the
+kits, so a build folder copied into another checkout keeps every stage whose
+inputs are the same (R24's stages were shared between two checkouts this way).
 
 ## Tools
 
@@ -146,7 +159,8 @@ engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
 `SIGNOFF_JOBS` given to `make ci` replace them. On commit `1c7d396` a clean
 clone passed 14 of 14 in 31 minutes 52 seconds with these counts, beside the
-sign-off runs of R21, on `f8ab34b` in 29 minutes 29 seconds beside a sign-off
+sign-off runs of R21, on `d5c5ed1` in 33 minutes 40 seconds with
+`THREADS=3 SIGNOFF_JOBS=2` beside R24's top route, on `f8ab34b` in 29 minutes 29 seconds beside a sign-off
 run on 4 jobs, and on `6c3e282` in 27 minutes 38 seconds with
 `THREADS=3 SIGNOFF_JOBS=2`, beside a detailed route on 10 threads. The chain took 18
 minutes for the engine, 1 for its views, 8 for the top and under 1 for the
@@ -168,7 +182,7 @@ changes), `make check-floorplan` and
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
 clean checkout and runs the whole sign-off of each, then the project's own
 checks (`make check-final`, `make flat-timing`, `make scan-sim`,
-`make power-ratios`). It runs outside CI. Synthesis, floorplan and placement
+`make power-ratios`, `make xcheck-final`). It runs outside CI. Synthesis, floorplan and placement
 run on 4 threads whatever `THREADS` says, as in CI, so that a full build
 places exactly as CI does. With `THREADS=12 SIGNOFF_JOBS=4` (R21) the engine
 took 2 hours 24 minutes to GDS and the top 1 hour 17 minutes after it, beside
@@ -178,4 +192,4 @@ the engine's sign-off run. The top's sign-off run then took 40 minutes on
 the final engine's abstract. The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
 twins on the routed database after the clock ECO, and fill and GDS start
 from its database.
-`make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them, and `make check-views-broken` must fail (Chip integration).
+`make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them and times every model against its netlist, and `make check-views-broken` must fail (Chip integration). With `THREADS=12` (R24) the engine took 1 hour 50 minutes to GDS, and the top 1 hour 15 minutes from its floorplan.
