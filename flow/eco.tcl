@@ -92,9 +92,9 @@ set span $::env(ECO_LEAF_SPAN)
 set stretched [dq_stretched_leaves $block $span]
 puts "eco: [llength $stretched] leaf clock nets wider than $span um"
 foreach entry $stretched {
-  lassign $entry net driver sinks width
-  puts [format "eco:   %s, %d sinks over %.1f um" [$net getName] \
-    [llength $sinks] [expr { $width / double([$block getDbUnitsPerMicron]) }]]
+  lassign $entry net driver sinks width axis
+  puts [format "eco:   %s, %d sinks over %.1f um along %s" [$net getName] \
+    [llength $sinks] [expr { $width / double([$block getDbUnitsPerMicron]) }] [lindex {x y} $axis]]
 }
 if { [llength $stretched] == 0 } {
   file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)

@@ -3,10 +3,12 @@
 # On a core as long and flat as the engine's, the tree builder can leave one
 # leaf driver with sinks 100 um apart (run R05: 71 ps of clock slew at TT, and
 # a port register clocked 71 ps after the mean). Each leaf net whose sinks spread
-# wider than the limit is cut into groups along x, and every group but the one
-# at the driver gets a copy of the driver (a buffer, or a clock gate with the
-# same enables) at its centroid, fed from the driver's own input net. Macro
-# clock pins stay where the tree stage hung them (early macro clocks).
+# wider than the limit is cut into groups along its longer side, and every group
+# but the one at the driver gets a copy of the driver (a buffer, or a clock gate
+# with the same enables) at its centroid, fed from the driver's own input net.
+# Macro clock pins stay where the tree stage hung them (early macro clocks). The
+# top's configuration column is tall and narrow, so a leaf there is cut along y
+# (run R24: one register 70 um below the rest of its leaf, 66.9 ps at TT).
 
 proc dq_is_clock_driver {inst} {
   set master [[$inst getMaster] getName]
@@ -18,7 +20,7 @@ proc dq_center {iterm} {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# leaf nets wider than the limit, each as {net driver sinks width}
+# leaf nets wider than the limit along x or y, each as {net driver sinks width axis}
 proc dq_stretched_leaves {block span_um} {
   set limit [expr { round($span_um * [$block getDbUnitsPerMicron]) }]
   set found {}
@@ -41,9 +43,13 @@ proc dq_stretched_leaves {block span_um} {
       continue
     }
     set xs [lmap iterm $sinks { lindex [dq_center $iterm] 0 }]
+    set ys [lmap iterm $sinks { lindex [dq_center $iterm] 1 }]
     set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-    if { $width > $limit } {
-      lappend found [list $net $driver $sinks $width]
+    set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $height > $width && $height > $limit } {
+      lappend found [list $net $driver $sinks $height 1]
+    } elseif { $width > $limit } {
+      lappend found [list $net $driver $sinks $width 0]
     }
   }
   return $found
@@ -57,8 +63,8 @@ proc dq_split_leaves {block stretched span_um} {
   set added {}
   set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] "split_clkbuf_*"]]
   foreach entry $stretched {
-    lassign $entry net driver sinks width
-    set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [dq_center $iterm] 0] $iterm }]]
+    lassign $entry net driver sinks width axis
+    set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [dq_center $iterm] $axis] $iterm }]]
     set groups [expr { int(ceil(double($width) / $limit)) }]
     set left [lindex $sorted 0 0]
     set bins {}
@@ -69,12 +75,12 @@ proc dq_split_leaves {block stretched span_um} {
 
     # the group nearest the driver stays on it
     set driver_inst [$driver getInst]
-    set driver_x [lindex [dq_center $driver] 0]
+    set driver_position [lindex [dq_center $driver] $axis]
     set keep ""
     set best ""
     dict for {bin members} $bins {
-      set xs [lmap iterm $members { lindex [dq_center $iterm] 0 }]
-      set distance [expr { abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $driver_x) }]
+      set positions [lmap iterm $members { lindex [dq_center $iterm] $axis }]
+      set distance [expr { abs([tcl::mathop::+ {*}$positions] / [llength $positions] - $driver_position) }]
       if { $best eq "" || $distance < $best } {
         set best $distance
         set keep $bin
