@@ -71,6 +71,9 @@ export ECO_LEAF_SPAN = 50
 # to 6 ps that flat timing loses against a level timed alone.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
+# Drivers over this slew get a faster twin: Liberty's 320 ps less 10% for the
+# difference between this extraction and sign-off's.
+export ECO_MAX_SLEW = 288
 
 # global route: M2 derated harder than the platform does (reasons in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl

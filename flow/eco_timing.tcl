@@ -2,8 +2,9 @@
 #
 # ASAP7's L, R and SL cells of one size share every pin and mask shape but the
 # threshold implant (their LEF and GDS compared alike), so a swap keeps the
-# routing as it is and needs no router. Setup misses get faster twins, hold
-# misses slower twins on their data path, and no cell is added or moved. This
+# routing as it is and needs no router. Drivers near the slew limit and setup
+# misses get faster twins, hold misses slower twins on their data path, and no
+# cell is added or moved. This
 # session only chooses the swaps: in it the tools' database callbacks destroy
 # the wires of every net on a swapped cell, so flow/eco_apply.py makes them on
 # the routed database in a plain odb session.
@@ -69,6 +70,12 @@ proc dq_report {args} {
   return [sta::redirect_string_end]
 }
 
+proc dq_report_slews {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  return [sta::redirect_string_end]
+}
+
 proc dq_object {name} {
   set pattern [string map {[ \\[ ] \\]} $name]
   set port [get_ports -quiet $pattern]
@@ -77,6 +84,54 @@ proc dq_object {name} {
   }
   return [get_pins $pattern]
 }
+
+# slew: the extracted bus wires couple far more than the routing estimate that
+# repair_design used (run R24: the rate-table bus read 356 ps at SS against 320),
+# so drivers over the limit less the margin get a faster twin. These cells are
+# not slowed again for hold.
+set sped [dict create]
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+for { set round 1 } { $round <= 2 } { incr round } {
+  set plan {}
+  set slews [dq_report_slews]
+  foreach line [split $slews "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name slew] } {
+      continue
+    }
+    # a bit of an engine's bus pin is found only by its plain name
+    set pin_name [string map {\\ ""} $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" } {
+      set pin [dq_object $pin_name]
+    }
+    if { [get_property $pin direction] ne "output" } {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    }
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    set twin [dq_twin [get_property $cell ref_name] faster]
+    if { $twin eq "" || [lsearch -exact -index 0 $plan $name] >= 0 } {
+      continue
+    }
+    lappend plan [list $name $twin $pin_name $slew]
+  }
+  if { [llength $plan] == 0 } {
+    break
+  }
+  foreach step $plan {
+    lassign $step name twin pin_name slew
+    puts [format "eco timing: slew %s %s ps, %s to %s" $pin_name $slew $name $twin]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $twin
+    dict set sped $name 1
+  }
+}
+puts "eco timing: [dict size $sped] drivers sped up for slew"
+set slews [dq_report_slews]
+puts $slews
+set_max_transition 100000 [current_design]
 
 # hold: on each path under the margin, the driver with the most setup slack
 # gets its slower twin, one cell a path and round
@@ -98,7 +153,7 @@ for { set round 1 } { $round <= 8 } { incr round } {
         continue
       }
       set pin [dq_object "$name/$pin_name"]
-      if { [get_property $pin direction] ne "output" || [dict exists $chosen $name] } {
+      if { [get_property $pin direction] ne "output" || [dict exists $chosen $name] || [dict exists $sped $name] } {
         continue
       }
       set twin [dq_twin $master slower]
