@@ -73,15 +73,27 @@ xcheck-netlist: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) ## the fo
 	else echo "xcheck-netlist: FAIL, exit $$status, log in $(XCHECK_DIR)/xcheck-netlist.log"; exit 1; fi
 
 # The final netlists hold the scan flops, the tree's buffers and the ECO's cells.
-# scan_en and scan_in are held low by the bench.
-.PHONY: xcheck-final xcheck-final-broken
-xcheck-final: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(BUILD)/dq_quant/final.v $(BUILD)/dq_engine/final.v ## the four-state run on both final netlists, lvl_data aside
-	@$(call xcheck_netlists,xcheck-final,$(BUILD)/dq_quant/final.v,$(BUILD)/dq_engine/final.v); \
+# After the functional run the bench flushes the chains (scan_en high, scan_in
+# low) and judges scan_out there. +flush_cycles=N sets the flush's core edges.
+XCHECK_FINAL_TOP = $(BUILD)/dq_quant/final.v
+XCHECK_FINAL_ENGINE = $(BUILD)/dq_engine/final.v
+# A flush far shorter than the longest chain (1180 flops) must leave scan_out unknown.
+XCHECK_SHORT_FLUSH := 10
+
+.PHONY: xcheck-final xcheck-final-broken xcheck-final-short-flush
+xcheck-final: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(XCHECK_FINAL_TOP) $(XCHECK_FINAL_ENGINE) ## the four-state run on both final netlists, lvl_data aside, scan_out after a flush of the chains
+	@$(call xcheck_netlists,xcheck-final,$(XCHECK_FINAL_TOP),$(XCHECK_FINAL_ENGINE)); \
 	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck-final.log; then echo "xcheck-final: PASS"; \
 	else echo "xcheck-final: FAIL, exit $$status, log in $(XCHECK_DIR)/xcheck-final.log"; exit 1; fi
 
-xcheck-final-broken: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(BUILD)/dq_quant/final.v $(BUILD)/dq_engine/final.v ## the four-state run on the final netlists must fail with the resets never asserted
-	@$(call xcheck_netlists,xcheck-final-broken,$(BUILD)/dq_quant/final.v,$(BUILD)/dq_engine/final.v,+no_reset); \
+xcheck-final-broken: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(XCHECK_FINAL_TOP) $(XCHECK_FINAL_ENGINE) ## the four-state run on the final netlists must fail with the resets never asserted
+	@$(call xcheck_netlists,xcheck-final-broken,$(XCHECK_FINAL_TOP),$(XCHECK_FINAL_ENGINE),+no_reset); \
 	if [ $$status -ne 0 ] && grep -q -E '^XCHECK FAIL [1-9][0-9]* unknown control' $(XCHECK_DIR)/xcheck-final-broken.log; then \
 		echo "xcheck-final-broken: the check failed on unknown control outputs, as it must"; \
 	else echo "xcheck-final-broken: expected a failure on unknown control outputs, got exit $$status"; exit 1; fi
+
+xcheck-final-short-flush: $(XCHECK_DIR)/cells.v $(XCHECK_BENCH) $(XCHECK_MODELS) $(XCHECK_FINAL_TOP) $(XCHECK_FINAL_ENGINE) ## the four-state run on the final netlists must fail with a flush far shorter than the longest chain
+	@$(call xcheck_netlists,xcheck-final-short-flush,$(XCHECK_FINAL_TOP),$(XCHECK_FINAL_ENGINE),+flush_cycles=$(XCHECK_SHORT_FLUSH)); \
+	if [ $$status -ne 0 ] && grep -q -E '^XCHECK FAIL .* [1-9][0-9]* unknown scan outputs after the flush' $(XCHECK_DIR)/xcheck-final-short-flush.log; then \
+		echo "xcheck-final-short-flush: the check failed on unknown scan outputs, as it must"; \
+	else echo "xcheck-final-short-flush: expected a failure on unknown scan outputs, got exit $$status"; exit 1; fi

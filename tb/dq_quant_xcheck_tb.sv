@@ -12,6 +12,10 @@ module dq_quant_xcheck_tb;
   localparam int TAIL_EDGES = 40;
   localparam int CYCLE_LIMIT = 2000;
   localparam int CFG_TIMEOUT = 100;
+  // Core edges of the scan flush, +flush_cycles=N to change. The longest chain
+  // of R24 has 1180 flops (each engine chain); the top's chains hold 775, 776
+  // and, on clk_cfg, 4. About 300 cfg edges fall in the default flush.
+  localparam int FLUSH_CYCLES = 1300;
   localparam logic [31:0] ID_VALUE = {16'h4451, 8'(CLASSES), 8'h01};
 
   // The readies, lvl_valid and cfg_ack are low from the third edge of their
@@ -46,6 +50,8 @@ module dq_quant_xcheck_tb;
   logic [31:0] cfg_wdata = '0;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
   logic [TOP_CHAINS-1:0] scan_out;
 
   dq_quant dut (
@@ -77,8 +83,8 @@ module dq_quant_xcheck_tb;
     .cfg_wdata  (cfg_wdata),
     .cfg_ack    (cfg_ack),
     .cfg_rdata  (cfg_rdata),
-    .scan_en    (1'b0),
-    .scan_in    ({TOP_CHAINS{1'b0}}),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
@@ -95,7 +101,8 @@ module dq_quant_xcheck_tb;
   bit skip_reset = 1'b0;
   bit level_data = 1'b1;
   int report_limit = 8;
-  int problems[4];
+  int flush_cycles = FLUSH_CYCLES;
+  int problems[5];
   int core_edges = 0;
   int cfg_edges = 0;
   int levels_checked = 0;
@@ -105,8 +112,14 @@ module dq_quant_xcheck_tb;
   bit read_done = 1'b0;
   bit all_done = 1'b0;
   int done_edge = -1;
+  bit functional = 1'b1;
+  bit flushed = 1'b0;
+  int flush_edges = 0;
+  int flush_cfg_edges = 0;
+  int flush_unknown_edge = 0;
 
-  // kinds: 0 control output unknown, 1 data output unknown, 2 wrong value, 3 stuck run
+  // kinds: 0 control output unknown, 1 data output unknown, 2 wrong value, 3 stuck run,
+  // 4 scan output unknown after the flush
   task automatic report(input int kind, input string message);
     if (problems[kind] < report_limit) $display("xcheck: %s", message);
     problems[kind]++;
@@ -117,15 +130,16 @@ module dq_quant_xcheck_tb;
   endfunction
 
   task automatic finish_run();
-    if (problems[0] + problems[1] + problems[2] + problems[3] != 0) begin
-      $display("XCHECK FAIL %0d unknown control outputs, %0d unknown data outputs, %0d wrong values, %0d stuck (%0d levels checked, %0d core edges)",
-               problems[0], problems[1], problems[2], problems[3], levels_checked, core_edges);
+    if (!flushed) $display("xcheck: the run stopped before the flush, so scan_out was not judged");
+    if (problems[0] + problems[1] + problems[2] + problems[3] + problems[4] != 0 || !flushed) begin
+      $display("XCHECK FAIL %0d unknown control outputs, %0d unknown data outputs, %0d wrong values, %0d stuck, %0d unknown scan outputs after the flush (%0d levels checked, %0d core edges, %0d of them in the flush)",
+               problems[0], problems[1], problems[2], problems[3], problems[4], levels_checked, core_edges, flush_edges);
       $fatal(1);
     end
     $display("xcheck: first blocks of %0d, %0d, %0d and %0d coefficients done at core edge %0d",
              block_count[0], block_count[1], block_count[2], block_count[3], done_edge);
     if (!level_data) $display("xcheck: lvl_data was not judged");
-    $display("XCHECK PASS %0d levels checked, %0d core edges", levels_checked, core_edges);
+    $display("XCHECK PASS %0d levels checked, %0d core edges, %0d of them in the flush", levels_checked, core_edges, flush_edges);
     $finish;
   endtask
 
@@ -140,7 +154,12 @@ module dq_quant_xcheck_tb;
   // Checks run on the rising edge itself, so they see the values that the edge samples.
   always @(posedge clk_core) begin
     core_edges++;
-    if (core_edges > RESET_EDGES) begin
+    if (!functional) begin
+      if (scan_en === 1'b1) begin
+        flush_edges++;
+        if (unknown(scan_out)) flush_unknown_edge = flush_edges;
+      end
+    end else if (core_edges > RESET_EDGES) begin
       if (unknown(coef_ready)) report(0, $sformatf("core edge %0d: coef_ready is %b", core_edges, coef_ready));
       if (unknown(lvl_valid)) report(0, $sformatf("core edge %0d: lvl_valid is %b", core_edges, lvl_valid));
       if (unknown(ctx_ready)) report(0, $sformatf("core edge %0d: ctx_ready is %b", core_edges, ctx_ready));
@@ -148,7 +167,7 @@ module dq_quant_xcheck_tb;
 
     // levels against the case file
     for (int l = 0; l < LANES; l++) begin
-      if (lvl_valid[l] === 1'b1 && !lane_done[l]) begin
+      if (functional && lvl_valid[l] === 1'b1 && !lane_done[l]) begin
         logic [15:0] expected;
         bit first;
         bit last;
@@ -167,20 +186,20 @@ module dq_quant_xcheck_tb;
 
     // level outputs from each lane's first level on
     for (int l = 0; l < LANES; l++) begin
-      if (level_seen[l] && unknown({level_data ? lvl_data[16*l +: 16] : 16'h0, lvl_first[l], lvl_last[l]}))
+      if (functional && level_seen[l] && unknown({level_data ? lvl_data[16*l +: 16] : 16'h0, lvl_first[l], lvl_last[l]}))
         report(1, $sformatf("core edge %0d: lane %0d lvl_data %h lvl_first %b lvl_last %b", core_edges, l,
                             lvl_data[16*l +: 16], lvl_first[l], lvl_last[l]));
     end
 
-    // every output once the first block of every lane is done
-    if (all_done && unknown({cfg_ack, cfg_rdata, scan_out}))
-      report(1, $sformatf("core edge %0d: cfg_ack %b cfg_rdata %h scan_out %b", core_edges, cfg_ack, cfg_rdata, scan_out));
+    // every output but scan_out once the first block of every lane is done
+    if (functional && all_done && unknown({cfg_ack, cfg_rdata}))
+      report(1, $sformatf("core edge %0d: cfg_ack %b cfg_rdata %h", core_edges, cfg_ack, cfg_rdata));
     if (!all_done && lane_done[0] && lane_done[1] && lane_done[2] && lane_done[3]) begin
       all_done = 1'b1;
       done_edge = core_edges;
     end
 
-    if (core_edges == CYCLE_LIMIT) begin
+    if (functional && core_edges == CYCLE_LIMIT) begin
       report(3, $sformatf("the first blocks did not complete in %0d core cycles", CYCLE_LIMIT));
       finish_run();
     end
@@ -188,8 +207,12 @@ module dq_quant_xcheck_tb;
 
   always @(posedge clk_cfg) begin
     cfg_edges++;
-    if (cfg_edges > RESET_EDGES && unknown(cfg_ack)) report(0, $sformatf("cfg edge %0d: cfg_ack is %b", cfg_edges, cfg_ack));
-    if (read_done && unknown(cfg_rdata)) report(1, $sformatf("cfg edge %0d: cfg_rdata is %h", cfg_edges, cfg_rdata));
+    if (!functional) begin
+      if (scan_en === 1'b1) flush_cfg_edges++;
+    end else begin
+      if (cfg_edges > RESET_EDGES && unknown(cfg_ack)) report(0, $sformatf("cfg edge %0d: cfg_ack is %b", cfg_edges, cfg_ack));
+      if (read_done && unknown(cfg_rdata)) report(1, $sformatf("cfg edge %0d: cfg_rdata is %h", cfg_edges, cfg_rdata));
+    end
   end
 
   task automatic core_tick();
@@ -355,12 +378,42 @@ module dq_quant_xcheck_tb;
     coef_first[l] = 1'b0;
   endtask
 
+  // Functional-mode scan_out is the last flop of a chain, which the specification
+  // leaves undefined. In shift mode, with scan_en high (which also opens every
+  // clock gate) and scan_in low, each chain fills from scan_in, so once the flush
+  // is longer than the longest chain every scan_out bit must be known.
+  task automatic flush_chains();
+    functional = 1'b0;
+    scan_en = 1'b1;
+    scan_in = '0;
+    repeat (flush_cycles) core_tick();
+    flushed = 1'b1;
+    for (int c = 0; c < TOP_CHAINS; c++) begin
+      if (scan_out[c] !== 1'b0 && scan_out[c] !== 1'b1) begin
+        $display("xcheck: scan_out[%0d] is %b after the flush", c, scan_out[c]);
+        problems[4]++;
+      end
+    end
+    $display("xcheck: flushed the chains for %0d core and %0d cfg edges with scan_en high and scan_in low, scan_out %b",
+             flush_edges, flush_cfg_edges, scan_out);
+    // The check at an edge sees the values before it, so an unknown seen at flush
+    // edge K held after K - 1 shifts.
+    if (problems[4] == 0)
+      $display("xcheck: scan_out has been known since shift edge %0d of clk_core", flush_unknown_edge);
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/groups";
     if (!$value$plusargs("report_limit=%d", report_limit)) report_limit = 8;
+    if (!$value$plusargs("flush_cycles=%d", flush_cycles)) flush_cycles = FLUSH_CYCLES;
+    if (!(flush_cycles > 0)) begin
+      $display("XCHECK FAIL +flush_cycles must be a positive number of core cycles");
+      $fatal(1);
+    end
+    $display("xcheck: scan_out is judged after the flush, not in functional mode");
     skip_reset = $test$plusargs("no_reset");
     level_data = !$test$plusargs("skip_level_data");
-    for (int k = 0; k < 4; k++) problems[k] = 0;
+    for (int k = 0; k < 5; k++) problems[k] = 0;
     for (int l = 0; l < LANES; l++) begin
       level_index[l] = 0;
       level_seen[l] = 1'b0;
@@ -393,6 +446,7 @@ module dq_quant_xcheck_tb;
 
     while (!all_done) core_tick();
     repeat (TAIL_EDGES) core_tick();
+    flush_chains();
     finish_run();
   end
 
