@@ -294,6 +294,29 @@ same way, because the top's router reached an engine pin with an M6 shape
 that overhung the engine's die edge by 0.06 um, which the whole-die
 obstruction turned into a short (run R18).
 
+The configuration port and the two resets cross between the clocks inside the
+block, and the constraints bound them with ``set_max_delay
+-ignore_clock_latency`` and no hold check (Timing constraints, Exceptions).
+write_timing_model times such a port as a plain setup check at the clock on
+its far side. The arc then counts the capture tree in the port's favour (about
+645 ps on ``cfg_addr`` at SS), so a chip that bounds the port as the block's SDC
+does would see the crossing that much more kindly than the block. The model's
+session therefore times every bounded port under its bound and rewrites its
+arcs in the bound's own terms:
+
+=================  ===========================================================  =================
+bounded port       arc in the model                                             ``cfg_*`` at SS
+=================  ===========================================================  =================
+input              setup, the data path and the capture flop's setup time,      38.3 ps
+                   derated, with no clock latency                               (``cfg_addr[0]``)
+output             clock-to-output, less the launch flop's clock latency        121.4 ps at 1.44 fF
+                                                                                (``cfg_rdata[1]``)
+=================  ===========================================================  =================
+
+These arcs hold only under the bound. Timed as a synchronous path against
+``clk_core``, a bounded input reads pessimistic and a bounded output optimistic
+by the tree, which is one more reason for the chip to keep the block's bounds.
+
 The SDC. The project's constraints count every budget from the mean clock
 arrival, which a procedure installed with the sign-off tools computes at run
 time (``at_mean_arrival``), and an integrator does not have it. The delivered SDC is
@@ -357,16 +380,21 @@ each copy, and the model side holds the model as one cell in a wrapper with
 the same ports. Both sessions get the same constraints: each clock at its pin
 with no source latency, the two clocks asynchronous, 5% derate early and
 late (10% on the ring macros), ``scan_en`` at 0, 10 fF on every output, and
-every port at 0 from the clock that the model relates it to. Each input's
-worst setup and hold slack and each output's latest and earliest arrival
-must then agree within the tolerances below, and the broken copy shortens one
-setup arc of the top's SS model by 20 ps, which must fail.
+every port at 0 from the clock that the model relates it to. A port that the
+delivered SDC bounds keeps that bound and its freedom from hold on both sides,
+because a setup check against a clock edge is not what the block promises
+there. Each input's worst setup and hold slack, each output's latest and
+earliest arrival, and each bounded port's slack against its bound must then
+agree within the tolerances below. A bounded port must have no hold check on
+either side. The broken copy shortens both edges of the setup arc of
+``coef_data[5]`` in the top's SS model by 20 ps, which must fail by that port's
+name. Both edges are moved, because the comparison reads the worse of the two.
 
 ========================  ==========  ==========  ===================================================
 check                     SS          FF          where the difference comes from
 ========================  ==========  ==========  ===================================================
-input setup and hold      8 ps        8 ps        the model's check arcs are scalars, taken with an
-                                                  ideal input and clock slew
+input setup and hold,     8 ps        8 ps        the model's check arcs are scalars, taken with an
+and a bound                                       ideal input and clock slew
 latest output arrival     8 ps        8 ps        the model evaluates the driver's table at the
                                                   external load alone, so an output net's own wire
                                                   reads early (6.4 ps on the engine's 14 fF
@@ -381,11 +409,40 @@ chip's hold checks on paths from the block's outputs must keep that margin, or
 be timed on the netlist. The top's own sign-off reads the engines' outputs the
 same way, and flat timing, which uses the engine netlists, covers them.
 
-On R24 both engine models pass. The top's models pass on the coefficient,
-level and context ports and fail on two classes: the configuration inputs,
-which the constraints bound with ``set_max_delay`` and which the model times
-at their far side with no hold arc, and the scan ports, which differ by up to
-54 ps for a cause not yet traced (run R24).
+On R24's databases both engine models pass. The top's configuration inputs
+failed while their bounds were timed as setup checks at ``clk_core`` (32.5 ps
+apart at SS, and a hold check on the netlist alone), and with the bounds in the
+model and in the comparison they agree within 0.01 ps, the bounded outputs
+within 1 ps. The coefficient, level and context ports pass as before. The scan
+ports still fail (model minus netlist, positive where the model is kinder):
+
+=========================  ==========  ==========  ==================
+scan check                 SS          FF          worst port at SS
+=========================  ==========  ==========  ==================
+input setup                +53.84 ps   +30.17 ps   ``scan_in[11]``
+input hold                 -42.90 ps   -26.23 ps   ``scan_in[11]``
+latest output arrival      +29.99 ps   +33.17 ps   ``scan_out[11]``
+earliest output arrival    +21.71 ps   -13.72 ps   ``scan_out[17]``
+=========================  ==========  ==========  ==================
+
+The cause lies at the engine's boundary. The top drives each chain into an
+engine through a ``BUFx2`` next to its port and a net of about 35 fF, which
+reaches the engine's pin with a slew of 275 ps at SS (``scan_in[11]`` into
+``u_engine2/scan_in[3]``). The top's model is written on the engine models,
+whose check arcs are scalars taken at an ideal slew, so the buffer behind the
+engine's pin is timed as if its input were sharp. On the engine's netlist
+alone, 275 ps at ``scan_in[3]`` costs 57 ps of setup slack and gives 53 ps of
+hold slack, which is the difference above. The outputs go the same way.
+``u_engine2/scan_out[3]`` drives a 41 fF net to the top's output buffer, and
+the engine model, whose table is evaluated at the lumped load, gives that net
+33 ps of wire delay and 110 ps of slew where the netlist gives 65 ps and
+198 ps. The top's model is therefore optimistic on the scan inputs' setup and
+the scan outputs' latest arrival, and pessimistic on the inputs' hold. Neither
+port carries data in functional mode, and shift mode is timed on the netlist.
+The top's own sign-off reads the engines the same way, and flat timing covers
+both modes. Writing the top's model on the flat netlist, as flat timing reads
+it, would remove the difference. That has not been done, so the check fails on
+this class.
 
 Estimates and limits
 --------------------

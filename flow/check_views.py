@@ -486,19 +486,21 @@ def break_copy(views, folder):
     (folder / f"{TOP}_FF.lib").unlink()
     (folder / f"{TOP}_FF.lib").write_text(liberty[:start] + liberty[end:])
 
-    # one setup arc of the SS model made 20 ps shorter, for the comparison with the layout
+    # One setup arc of the SS model made 20 ps shorter, for the comparison with the
+    # layout. Both edges are moved, because the comparison reads the worse one.
     liberty = (views / f"{TOP}_SS.lib").read_text()
     unit_ps = {"1ps": 1.0, "1ns": 1000.0}[re.search(r'time_unit\s*:\s*"?(\w+)"?', liberty).group(1)]
     pin = liberty.index('pin("coef_data[5]")')
     arc = liberty.index("timing_type : setup_rising;", pin)
-    if arc > liberty.index('pin("', pin + 1):
+    following = liberty.index('pin("', pin + 1)
+    if arc > following:
         raise ValueError("coef_data[5] has no setup arc in the SS model")
-    start = liberty.index("values(", arc)
-    end = liberty.index(");", start)
+    end = liberty.find("timing()", arc)
+    end = following if end < 0 else min(end, following)
     values = re.sub(r"-?\d+\.\d+(?:[eE][-+]?\d+)?", lambda number: f"{float(number.group(0)) - 20 / unit_ps:.6g}",
-                    liberty[start:end])
+                    liberty[arc:end])
     (folder / f"{TOP}_SS.lib").unlink()
-    (folder / f"{TOP}_SS.lib").write_text(liberty[:start] + values + liberty[end:])
+    (folder / f"{TOP}_SS.lib").write_text(liberty[:arc] + values + liberty[end:])
 
     sdc = (views / f"{TOP}_func.sdc").read_text()
     sdc, count = re.subn(r"^(set_output_delay )530\.0+( .* -max .*\{lvl_data\[5\]\}\]\s*)$", r"\g<1>560.0000\2",

@@ -5,6 +5,8 @@ import argparse
 import sys
 
 CHECKS = {"input": ("setup", "hold"), "output": ("latest", "earliest")}
+# A port that the constraints bound with set_max_delay is held to the bound alone.
+BOUND_CHECKS = {"input": ("bound", "hold"), "output": ("bound", "earliest")}
 CLASS_ORDER = ("coefficient", "level", "context", "configuration", "scan")
 
 
@@ -12,10 +14,10 @@ def read(path):
     rows = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 6:
-            sys.exit(f"compare_ports: {path}:{number}: {len(fields)} fields, not 6")
-        name, direction, clock, port_class, late, early = fields
-        rows[name] = (direction, clock, port_class, late, early)
+        if len(fields) != 8:
+            sys.exit(f"compare_ports: {path}:{number}: {len(fields)} fields, not 8")
+        name, direction, clock, port_class, late, early, bound, hold = fields
+        rows[name] = (direction, clock, port_class, bound, hold, late, early)
     if not rows:
         sys.exit(f"compare_ports: {path} lists no port")
     return rows
@@ -43,9 +45,19 @@ def main():
     worst = {}
     compared = 0
     for name in sorted(set(netlist) & set(model)):
-        direction, clock, port_class, *slacks = netlist[name]
-        model_slacks = model[name][3:]
-        for check, layout, modelled in zip(CHECKS[direction], slacks, model_slacks):
+        direction, clock, port_class, bound, hold, *slacks = netlist[name]
+        if model[name][:5] != netlist[name][:5]:
+            problems.append(f"{name}: timed as {' '.join(netlist[name][:5])} on the netlist, "
+                            f"{' '.join(model[name][:5])} on the model")
+            continue
+        model_slacks = model[name][5:]
+        checks = CHECKS[direction] if bound == "-" else BOUND_CHECKS[direction]
+        for check, layout, modelled in zip(checks, slacks, model_slacks):
+            if check in ("hold", "earliest") and hold == "false":
+                if layout != "none" or modelled != "none":
+                    problems.append(f"{name} {check}: free of hold in the constraints, "
+                                    f"yet {layout} on the netlist, {modelled} on the model")
+                continue
             if (layout == "none") != (modelled == "none"):
                 problems.append(f"{name} {check}: {layout} on the netlist, {modelled} on the model")
                 continue

@@ -55,6 +55,38 @@ def model_clocks(path):
     return clocks
 
 
+# Port exceptions of the delivered constraints, as write_sdc writes them: the
+# bound of each set_max_delay -ignore_clock_latency and each set_false_path -hold
+# from or to ports. write_sdc may list inner pins in the same command, and those
+# stay inside the model.
+def port_exceptions(path):
+    text = open(path).read().replace("\\\n", " ")
+    bounds = {}
+    unheld = set()
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] not in ("set_max_delay", "set_false_path"):
+            continue
+        sides = [side for side in ("-from", "-to", "-through") if side in words]
+        ports = re.findall(r"get_ports\s+(?:\{([^}]*)\}|([^\s\]]+))", line)
+        if not ports:
+            continue
+        names = [name for braced, bare in ports for name in (braced or bare).split()]
+        if len(sides) != 1 or sides[0] == "-through":
+            sys.exit(f"model_ports: {path}: an exception on ports that is not from or to them alone: {line.strip()[:120]}")
+        if words[0] == "set_max_delay":
+            if "-ignore_clock_latency" not in words:
+                sys.exit(f"model_ports: {path}: a bound on ports that counts clock latency: {line.strip()[:120]}")
+            bound = words[-1]
+            for name in names:
+                bounds[name] = (sides[0], bound)
+        elif "-hold" in words:
+            unheld.update((name, sides[0]) for name in names)
+        else:
+            sys.exit(f"model_ports: {path}: a false path on ports beyond hold: {line.strip()[:120]}")
+    return bounds, unheld
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -62,10 +94,13 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--wrapper", required=True)
     parser.add_argument("--ports", required=True)
+    parser.add_argument("--constraints", help="the level's delivered SDC, for the bounds on its ports")
     args = parser.parse_args()
 
     ports = netlist_ports(args.netlist, args.module)
     clocks = model_clocks(args.model)
+    bounds, unheld = port_exceptions(args.constraints) if args.constraints else ({}, set())
+    side = {"input": "-from", "output": "-to"}
     rows = []
     for name, direction, width in ports:
         bits = [name] if width is None else [f"{name}[{index}]" for index in range(width[1], width[0] + 1)]
@@ -73,7 +108,16 @@ def main():
             related = clocks.get(bit, set()) | clocks.get(name, set())
             if len(related) > 1:
                 sys.exit(f"model_ports: {bit} has arcs to {sorted(related)} in {args.model}")
-            rows.append((bit, direction, related.pop() if related else "-", port_class(name)))
+            bound = "-"
+            if bit in bounds:
+                if bounds[bit][0] != side.get(direction):
+                    sys.exit(f"model_ports: {bit} is an {direction} but bounded with {bounds[bit][0]}")
+                bound = bounds[bit][1]
+            hold = "false" if (bit, side.get(direction)) in unheld else "checked"
+            rows.append((bit, direction, related.pop() if related else "-", port_class(name), bound, hold))
+    missing = sorted(set(bounds) - {row[0] for row in rows})
+    if missing:
+        sys.exit(f"model_ports: {args.constraints} bounds ports that {args.netlist} lacks: {missing[:8]}")
 
     with open(args.ports, "w") as out:
         for row in rows:

@@ -58,8 +58,11 @@ if {$spef ne ""} {
 set ports {}
 set channel [open $port_list]
 while {[gets $channel line] >= 0} {
-  lassign [split $line \t] name direction clock class
-  lappend ports [list $name $direction $clock $class]
+  set fields [split $line \t]
+  if {[llength $fields] != 6} {
+    error "port_timing: $port_list: [llength $fields] fields, not 6: $line"
+  }
+  lappend ports $fields
 }
 close $channel
 
@@ -100,6 +103,21 @@ foreach port $ports {
   }
 }
 
+# Crossings keep the bound and the freedom from hold that the level's SDC gives
+# them, because they have no clock edge to be checked against. A port without
+# arcs gets no bound, since the model's bare pin would end a bounded path.
+foreach port $ports {
+  lassign $port name direction clock class bound hold
+  if {$clock eq "-"} continue
+  set side [expr {$direction eq "input" ? "-from" : "-to"}]
+  if {$bound ne "-"} {
+    set_max_delay -ignore_clock_latency $bound $side [get_ports $name]
+  }
+  if {$hold eq "false"} {
+    set_false_path -hold $side [get_ports $name]
+  }
+}
+
 proc worst_slack {direction name min_max} {
   set side [expr {$direction eq "input" ? "-from" : "-to"}]
   set worst ""
@@ -113,9 +131,9 @@ proc worst_slack {direction name min_max} {
 # setup and hold from each input, latest and earliest arrival at each output
 set channel [open $output w]
 foreach port $ports {
-  lassign $port name direction clock class
+  lassign $port name direction clock class bound hold
   if {$class eq "clock"} continue
-  puts $channel [join [list $name $direction $clock $class [worst_slack $direction $name max] [worst_slack $direction $name min]] \t]
+  puts $channel [join [list $name $direction $clock $class [worst_slack $direction $name max] [worst_slack $direction $name min] $bound $hold] \t]
 }
 close $channel
 puts "port_timing: [llength $ports] ports of $top written to $output"

@@ -113,7 +113,11 @@ VIEWS_BROKEN_FAILS := 'FAIL  lef          pins match the netlist' 'FAIL  lef    
 	'FAIL  sdc func     delays equal the budgets' 'FAIL  sdc func     stands alone' \
 	'FAIL  sdc shift    every port constrained' \
 	'FAIL  sta func SS  the SDC does not read' 'FAIL  sta shift SS  check_setup: Warning: There is 1 unconstrained endpoint.' \
-	'FAIL  model SS dq_quant'
+	'FAIL  model SS dq_quant' '$(VIEWS_BROKEN_ARC)'
+
+# The model's planted fault must fail by name too, since other ports of the
+# same model may fail for their own reasons.
+VIEWS_BROKEN_ARC := coef_data[5] setup:
 
 # $(call views_sta_step,FOLDER,MODE,CORNER) is one session with its result line, for a recipe
 views_sta_step = log=$(VIEWS_CHECK_DIR)/$(notdir $(1))_$(2)_$(3).log; \
@@ -133,9 +137,12 @@ MODEL_EARLY_TOLERANCE_PS_FF ?= 25
 MODEL_LOAD_FF := 10
 MODEL_DIR := $(VIEWS_CHECK_DIR)/models
 
-# $(call model_ports,FOLDER,LEVEL,CORNER,OUT) lists the ports of the folder's model and writes its wrapper
+# $(call model_ports,FOLDER,LEVEL,CORNER,OUT,OPTIONS) lists the ports of the folder's model and writes its wrapper
 model_ports = $(PYTHON) flow/model_ports.py --netlist $(1)/$(2).v --module $(2) --model $(1)/$(2)_$(3).lib \
-	--wrapper $(4)_wrapper.v --ports $(4).ports
+	--wrapper $(4)_wrapper.v --ports $(4).ports $(5)
+
+# The top's bounds on its crossings come from its delivered SDC, on both sides.
+MODEL_CONSTRAINTS := $(VIEWS_DIR)/dq_quant_func.sdc
 
 # $(call model_session,LIBS,VERILOG,TOP,PORTS,OUT,SPEF,ENGINE_SPEF) times every port in one sta session
 model_session = PORT_LIBS="$(1)" PORT_VERILOG="$(2)" PORT_TOP=$(3) PORT_LIST=$(4) PORT_OUTPUT=$(5) \
@@ -150,15 +157,16 @@ $(MODEL_DIR)/%_netlist.tsv: $(VIEWS_OUTPUTS) flow/port_timing.tcl flow/model_por
 	@mkdir -p $(MODEL_DIR)
 	@level=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
 	if [ $$corner = SS ]; then libs="$(FLAT_LIBS_slow)"; else libs="$(FLAT_LIBS_fast)"; fi; \
-	verilog=$(VIEWS_DIR)/dq_engine.v; engine_spef=; \
-	if [ $$level = dq_quant ]; then verilog="$$verilog $(VIEWS_DIR)/dq_quant.v"; engine_spef=$(VIEWS_DIR)/dq_engine_$$corner.spef; fi; \
-	$(call model_ports,$(VIEWS_DIR),$${level},$${corner},$(MODEL_DIR)/$*) && \
+	verilog=$(VIEWS_DIR)/dq_engine.v; engine_spef=; constraints=; \
+	if [ $$level = dq_quant ]; then verilog="$$verilog $(VIEWS_DIR)/dq_quant.v"; engine_spef=$(VIEWS_DIR)/dq_engine_$$corner.spef; \
+	  constraints="--constraints $(MODEL_CONSTRAINTS)"; fi; \
+	$(call model_ports,$(VIEWS_DIR),$${level},$${corner},$(MODEL_DIR)/$*,$$constraints) && \
 	$(call model_session,$$libs,$$verilog,$${level},$(MODEL_DIR)/$*.ports,$@.new,$(VIEWS_DIR)/$${level}_$${corner}.spef,$$engine_spef) \
 	&& mv $@.new $@
 
 # $(call model_compare,FOLDER,LEVEL,CORNER) times the folder's model in its wrapper and compares
 model_compare = out=$(MODEL_DIR)/$(notdir $(1))_$(2)_$(3); \
-	$(call model_ports,$(1),$(2),$(3),$${out}) && \
+	$(call model_ports,$(1),$(2),$(3),$${out},$(if $(filter dq_quant,$(2)),--constraints $(MODEL_CONSTRAINTS))) && \
 	$(call model_session,$(1)/$(2)_$(3).lib,$${out}_wrapper.v,$(2)_wrapper,$${out}.ports,$${out}_model.tsv) && \
 	$(PYTHON) flow/compare_ports.py --netlist $(MODEL_DIR)/$(2)_$(3)_netlist.tsv --model $${out}_model.tsv \
 		--label "$(3) $(2)" --tolerance-ps $(MODEL_TOLERANCE_PS) \
@@ -190,8 +198,9 @@ check-views-broken: views $(MODEL_DIR)/dq_quant_SS_netlist.tsv ## the view check
 	$(foreach mode,$(VIEW_MODES),$(call views_sta_step,$(VIEWS_BROKEN),$(mode),SS)) \
 	{ $(call model_compare,$(VIEWS_BROKEN),dq_quant,SS) } > $(VIEWS_CHECK_DIR)/broken_model.txt 2>&1; \
 	cat $(VIEWS_CHECK_DIR)/broken_model.txt; \
-	cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/broken_model.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log \
-		| grep -E '^(PASS|FAIL|note|ERROR)' > $(VIEWS_CHECK_DIR)/broken_all.txt; \
+	{ cat $(VIEWS_CHECK_DIR)/broken.txt $(VIEWS_CHECK_DIR)/broken_model.txt $(VIEWS_CHECK_DIR)/views-broken_*_SS.log \
+		| grep -E '^(PASS|FAIL|note|ERROR)'; grep -h -F '$(VIEWS_BROKEN_ARC)' $(VIEWS_CHECK_DIR)/broken_model.txt; } \
+		> $(VIEWS_CHECK_DIR)/broken_all.txt; \
 	missed=""; \
 	for line in $(VIEWS_BROKEN_FAILS); do grep -q -F "$$line" $(VIEWS_CHECK_DIR)/broken_all.txt || missed="$$missed; $$line"; done; \
 	cat $(VIEWS_CHECK_DIR)/broken.txt; \
