@@ -181,16 +181,24 @@ On a core as long and flat as the engine's, the tree builder can leave one leaf
 buffer driving sinks 100 um apart. In run R05 two such leaves gave 71 ps of
 clock slew at TT and a port register clocked 71 ps after the mean. Right after
 the tree is built, the flow splits every leaf net whose sinks spread wider than
-50 um along the core. Each further group of sinks gets a copy of the leaf's
-driver at its centroid, fed from the driver's own input, so a clock gate's copy
-shares its enable. In run R07 this split 12 nets and the slew fell to 41 ps.
+50 um, along the longer side of their spread. Each further group of sinks gets
+a copy of the leaf's driver at its centroid, fed from the driver's own input,
+so a clock gate's copy shares its enable. In run R07 this split 12 nets and the
+slew fell to 41 ps. The top's shared column is tall and narrow, so its leaves
+spread along y. Until run R25 only x was measured, and in R24 one lambda
+register 70 um below the rest of its leaf read 66.9 ps at TT.
 
 An ECO stage runs on the routed database before fill. It repeats the split for
 any leaf that the later repairs stretched again, placing only the new cells and
-routing only the touched nets. Swapping cells to their other threshold-voltage
-twins without routing them again was tried for the last slack misses of R07,
-and it left five nets open at the swapped cells' pins, so timing fixes there
-must route the nets they touch.
+routing only the touched nets. A timing ECO follows, which only swaps cells for
+their threshold-voltage twins (same footprint and pins), so no net is routed
+again. It first gives every driver whose extracted slew exceeds 288 ps (the
+Liberty limit of 320 ps less 10%) its faster twin, then slows cells for hold
+and speeds them for setup. The rate-table bus needs the first step: its bits
+run side by side for 130 um down the engines' east edges, and their coupling
+is far above the estimate that repair_design works from. In R24 sign-off read
+356.3 ps at the INVx2 that drives ``tbl_data[6]``, and 250 ps with its SLVT
+twin.
 
 Placement and routing
 ---------------------
