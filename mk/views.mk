@@ -16,7 +16,8 @@ VIEWS_OUTPUTS := $(addprefix $(VIEWS_DIR)/,dq_quant.gds dq_quant.lef dq_quant.v 
 VIEWS_INPUTS := $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(TOP_DIR)/final.gds \
 	$(ENGINE_DIR)/final.odb $(ENGINE_DIR)/final.v \
 	$(foreach corner,slow typical fast,$(VIEWS_FINAL)/dq_engine_$(corner).lib) \
-	$(wildcard constraints/dq_quant_*) flow/views_top.tcl flow/abstract_lef.tcl flow/model_checks.tcl flow/model_margins.py
+	$(wildcard constraints/dq_quant_*) flow/views_top.tcl flow/views_model.tcl flow/abstract_lef.tcl flow/model_checks.tcl flow/model_margins.py \
+	flow/model_wires.py
 
 # $(call views_session,LEVEL,LOG,CORNERS) runs flow/views_top.tcl in the level's ORFS setup
 views_session = $(call orfs,$(1),$(if $(filter dq_engine,$(1)),$(ENGINE_SDC),$(TOP_SDC)),$(VIEWS_FINAL)) run \
@@ -69,10 +70,20 @@ $(VIEWS_DIR)/%_FF.spef: $(VIEWS_DIR)/%_SS.spef
 $(VIEWS_DIR)/dq_engine_%.lib: $(VIEWS_DIR)/stamp
 	cp -f $(VIEWS_FINAL)/dq_engine_$(call flow_corner,$*).lib $@
 
-$(foreach corner,$(VIEW_KIT_CORNERS),$(VIEWS_DIR)/dq_quant_$(corner).lib): $(VIEWS_DIR)/dq_quant_%.lib: $(VIEWS_DIR)/dq_quant_SS.spef
-	$(call views_session,dq_quant,liberty_$*,$(call flow_corner,$*)) DQ_VIEW=liberty DQ_VIEW_CORNER=$* \
-		DQ_VIEW_DB=$(ROOT)/$(TOP_DIR)/final.odb DQ_VIEW_SPEF=$(ROOT)/$< \
-		DQ_VIEW_SDC=$(abspath constraints/dq_quant_func.sdc) DQ_VIEW_OUTPUT=$(ROOT)/$@
+# The top's model is written on the flat netlist, with the engine netlist and
+# its parasitics in every copy, in a plain sta session.
+VIEWS_MODEL_LOGS := $(TOP_DIR)/logs/asap7/dq_quant/base
+view_model_libs = $(if $(filter TT,$(1)),$(call flat_platform_list,TC_NLDM_LIB_FILES) $(FLAT_MACRO_LIBS),$(FLAT_LIBS_$(call flow_corner,$(1))))
+
+$(foreach corner,$(VIEW_KIT_CORNERS),$(VIEWS_DIR)/dq_quant_$(corner).lib): $(VIEWS_DIR)/dq_quant_%.lib: \
+		$(VIEWS_DIR)/dq_quant_%.spef $(VIEWS_DIR)/dq_engine_%.spef $(VIEWS_DIR)/dq_quant.v $(VIEWS_DIR)/dq_engine.v
+	@mkdir -p $(VIEWS_MODEL_LOGS) $(TOP_RESULTS)
+	DQ_VIEW_LIBS="$(call view_model_libs,$*)" DQ_VIEW_NETLISTS="$(VIEWS_DIR)/dq_engine.v $(VIEWS_DIR)/dq_quant.v" \
+		DQ_VIEW_SPEF=$(VIEWS_DIR)/dq_quant_$*.spef DQ_VIEW_ENGINE_SPEF=$(VIEWS_DIR)/dq_engine_$*.spef \
+		DQ_VIEW_ENGINES="$(FLAT_ENGINES)" DQ_VIEW_SDC=constraints/dq_quant_func.sdc DQ_VIEW_CORNER=$* \
+		DQ_VIEW_OUTPUT=$@ DQ_VIEW_MARGINS=$(TOP_RESULTS)/views_dq_quant_$*.margins \
+		sta -no_init -no_splash -threads $(THREADS) -exit flow/views_model.tcl > $(VIEWS_MODEL_LOGS)/views_model_$*.log 2>&1 \
+		|| { rm -f $@; echo "views: the model session of $* stopped, see $(VIEWS_MODEL_LOGS)/views_model_$*.log"; exit 1; }
 
 # Constraints with every mean clock arrival resolved to its reference pin. All
 # three corners are loaded, so the pin chosen is the one nearest the mean at each.
