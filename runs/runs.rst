@@ -344,3 +344,25 @@ the stale pending row of the record itself, 25 checks passed).
      - clean; no router marker
      - 1,754 (cells)
      - r24_models_build.rst
+   * - R25
+     - dq_engine
+     - 62aa389 to f8227f0 in one clean clone, every stage from e65fbe1 on at f8227f0's scripts
+     - whole sign-off, record and release: SIGNOFF PASS
+     - +13.1
+     - 0
+     - +5.1
+     - 0
+     - clean
+     - 5,650 (cells)
+     - r25_release_build.rst
+   * - R25
+     - dq_quant
+     - f8227f0, sign-off runs at 15ce34c
+     - record run SIGNOFF PASS (29 checks); release run fails on mutants alone (23 of 30 on the main bench)
+     - +28.3
+     - 0
+     - +5.5
+     - 0
+     - clean; no router marker
+     - 1,758 (cells)
+     - r25_release_build.rst

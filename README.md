@@ -16,56 +16,51 @@ report in `doc/power.rst` and the chip integration notes in
 
 ## Status
 
-Release 1.0 is commit `cd77056`, with the documents that follow it, and it
-stays the signed-off release. Both levels were **signed off** there from a
-clean clone (run R21): SIGNOFF PASS on the engine and on the top with all 29
-checks, and the project's own checks passing. `signoff run --release` passes
-on the engine. On the top it fails on the mutants alone, because a release
-counts the main bench without the clock-gate rules (23 of 30 against 26).
-The table below gives release 1.0's figures, from R21.
+Release 1.0.1 is commit `15ce34c`, with the documents that follow it. It was
+built from a clean clone (run R25). Both levels are **signed off** there:
+SIGNOFF PASS on the engine (28 checks with the locked limits compared) and on
+the top (29 checks), and the project's own checks pass. `signoff run
+--release` passes on the engine. On the top it fails on the mutants alone,
+because a release counts the main bench without the clock-gate rules (23 of
+30 against 26), a bar tried three ways and still open. `make views
+check-views` passes, with every timing model of both levels within 8 ps of
+its netlist's own timing at SS and FF for every port class, and `make
+check-views-broken` fails every planted fault. The RTL stays frozen at commit
+`ae09ac7` (Adularia-DQ quantizer specification). `runs/signoff.csv` holds
+R25's figures from passing `--record` runs of both levels. The table below
+gives release 1.0.1's figures, from R25.
 
-Release 1.0.1 is not reached. Its timing models now carry the derate in
-their check arcs and are held to the netlist's own timing (Chip integration,
-Views), and a new top was built on them (run R24, commits `9d2e30e` to
-`d5c5ed1` in one clone). The engine stays signed off at R24 (sign-off,
-`--record` and `--release` all SIGNOFF PASS). The new top's sign-off run fails
-on two bars, both in `signoff/pending`: three pins of the rate-table bus over
-the 320 ps slew limit at SS (worst 356.3 ps) and one clock pin at 66.9 ps
-against 60 ps at TT. On R24 the top's own sign-off reads the lane inputs at
-+39.0 ps where flat timing reads +37.9 ps, against about 50 ps apart on R21's
-models. The RTL stays frozen at commit `ae09ac7` (Adularia-DQ quantizer
-specification). `runs/signoff.csv` holds R24's figures: the engine's from a
-passing `--record` run, the top's from its failing one.
+Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +51.6 ps (`ctx_valid` to `u_context.write_address[7]`) | R21 |
-| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +5.1 ps at FF, +24.4 ps at SS | R21 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | R21, bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R21, bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +28.3 ps | R25 |
+| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +5.5 ps at FF, +21.5 ps at SS | R25 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R25, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R25, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (41,689 placed) | R21 |
-| shared part size | 16,000 cells planned | 11,227 logic cells (13,928 placed) | R21 |
-| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um) | R21 |
-| utilization | 53% planned for the block | engine 62.3% final; block 59.1% final | R21, `make check-final` |
-| SLVT share | at most 35% of cells | 26.4% (engine), 10.7% (top), final | R21, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R21, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R21 |
-| top clock | the same bars | latency 647.9 ps at SS, skew 89.7 ps, slew 55.7 ps, port skew 35.7 ps | R21 |
-| slew and capacitance | Liberty limits, 320 ps | worst 301.2 ps at SS, none over; every switching port buffered | R21 |
-| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 71.7 mW | R21 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.06% with each engine loaded at its 15.4 mW | R21, R14 |
-| DRC, LVS | clean | clean at both levels | R21 |
-| routing | no router marker | 0 at both levels | R21 |
-| flat timing, both modes | 0 at SS and FF | setup +13.08 ps at SS (the engine's own path), lane inputs +73.4 ps; hold +16.37 ps at SS, +5.05 ps at FF | R21, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass | R21, `make scan-sim` |
-| idle power | at most 15% of full load | 9.75% of standard-cell power, 11.76% of all power | R21, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.25% of standard-cell power, 32.77% of all power | R21, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R21 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R21 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R21, R22 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (41,689 placed) | R25 |
+| shared part size | 16,000 cells planned | 11,227 logic cells (13,949 placed) | R25 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um) | R25 |
+| utilization | 53% planned for the block | engine 62.3% final; block 59.1% final | R25, `make check-final` |
+| SLVT share | at most 35% of cells | 26.4% (engine), 10.7% (top), final | R25, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R25, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R25 |
+| top clock | the same bars | latency 671.8 ps at SS, skew 79.9 ps, slew 55.9 ps, port skew 27.0 ps | R25 |
+| slew and capacitance | Liberty limits, 320 ps | worst 287.0 ps (engine) and 275.5 ps (top) at SS, none over; every switching port buffered | R25 |
+| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 71.8 mW | R25 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.06% with each engine loaded at its 15.4 mW | R25, R14 |
+| DRC, LVS | clean | clean at both levels | R25 |
+| routing | no router marker | 0 at both levels | R25 |
+| flat timing, both modes | 0 at SS and FF | setup +13.08 ps at SS (the engine's own path); hold +16.37 ps at SS, +5.05 ps at FF | R25, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R25, `make scan-sim` |
+| idle power | at most 15% of full load | 9.87% of standard-cell power, 11.82% of all power | R25, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.34% of standard-cell power, 32.82% of all power | R25, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R25 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R25 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R25 |
 
 ## Closed and open
 
@@ -75,53 +70,46 @@ testbench (eleven runs, all passing on the RTL and on the synthesized and
 final netlists of both levels), the clock-gate rules of the specification as
 an extra bench of the top (R17), constraints for both modes at both levels,
 the floorplan, power grid, scan insertion, placement, clock trees, routing
-and ECOs of both levels, the sign-off of both levels from a clean clone (R21),
-the top's port buffers, slew, lane budget and clock tree (R13, R18), the top's
-IR drop with the engines' current (R14), flat timing with the top's own port
-reference (R12), the engine abstract at its pin edges (R20), gate-level scan
-and power checks, the power report (`doc/power.rst`), `make views` with its
-check, the chip integration notes (Chip integration), timing models whose
-check arcs carry the derate, so that the top's own sign-off reads the lane
-inputs as flat timing does (R24), stage manifests that read alike in any
+and ECOs of both levels, the sign-off of both levels from a clean clone (R21,
+R25), the top's port buffers, slew, lane budget and clock tree (R13, R18,
+R25), the top's IR drop with the engines' current (R14), flat timing with the
+top's own port reference (R12), the engine abstract at its pin edges (R20),
+gate-level scan and power checks, the four-state run on the final netlists
+with the scan outputs judged after a flush of the chains (R25), the power
+report (`doc/power.rst`), `make views` with its check, the chip integration
+notes (Chip integration), timing models that carry the derate, the bounds of
+the configuration ports and the engines' own netlists, held to the netlist's
+timing at every port (R24, R25), stage manifests that read alike in any
 checkout, and CI.
 
 Open:
 
 - The top's release bar on mutants: 23 of 30 on the main bench against 26,
-  tried three ways (R17, R22, R23). The survivors change no output at the
-  ports (R22). Patience 3, 12 and 48 gave the same verdicts, since every
-  survivor's proof runs under a fixed 20-second CPU limit whatever the
-  setting, and assertions in the RTL never reach the mutant runs, whose read
-  drops them (R23).
-- R24's top fails signal slew on three pins of the `tbl_data` bus and clock
-  slew at TT on one `u_config` lambda flop (`signoff/pending`). Release 1.0.1
-  needs a top that meets both, then `make signoff`, `make views check-views`
-  and both release runs from one clean clone at one commit.
-- `make check-views` fails on R24's top models at the configuration inputs,
-  which the model writer times at their far side with no hold arc, and at the
-  scan ports, up to 54 ps apart from the netlist for a cause not yet traced.
-  Both engine models pass. The models give each output one arc, from its
-  latest path, so the earliest output arrival is a stated hold margin (50 ps
-  at SS, 25 ps at FF) and not a fix.
-- The four-state run on the final netlists (`make xcheck-final`, now part of
-  `make signoff`) fails: `scan_out` reads X, since the last flop of a chain has
-  no reset. No control output is unknown.
+  tried three ways (R17, R22, R23), and the same seven survivors in R25's
+  release run. The survivors change no output at the ports (R22). Patience
+  3, 12 and 48 gave the same verdicts, since every survivor's proof runs
+  under a fixed 20-second CPU limit whatever the setting, and assertions in
+  the RTL never reach the mutant runs, whose read drops them (R23).
+- The models give each output one arc, from its latest path, so the earliest
+  output arrival is a stated hold margin (50 ps at SS, 25 ps at FF) and not a
+  fix. The top's model corrects each output net's own RC delay to first order
+  (Chip integration, Views), and the engine's model does not.
 - The top's clock skew moves between builds with the same scripts (55.7 ps in
-  R18, 89.7 ps in R21, 80.8 ps in R24). The engine abstract moves the tree
-  stage's own skew by about 10 ps, and no single step was found (R24).
+  R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25). The engine abstract
+  moves the tree stage's own skew by about 10 ps, and no single step was found
+  (R24).
 - The router's standalone checker reads 66 markers along the engines' east
   edges on R24's routed top. Looked up in the merged GDS, none is a fault:
   61 are among the top's own shapes that the kit's DRC deck passes, and 5 are
-  against the engine's abstract alone (R24).
+  against the engine's abstract alone (R24). R25's top was not checked so.
+- `u_engine3/scan_in[1]` is driven by a BUFx2 that is already SLVT through a
+  long net, and the timing ECO's extraction reads it at 323.5 ps. Sign-off
+  reads every pin under 320 ps, with 44.5 ps to spare at the worst (R25).
 - The traceback stays at the engine's west end. A region beside its ring
   macros shortened its scan hops but cost 35 ps at placement and overflowed
   global route (R16).
 - The engine's clock latency comes from three gated trees in a row, and is
-  not changed (R19).
-
-The stage manifests now name paths relative to the checkout, the flow and the
-kits, so a build folder copied into another checkout keeps every stage whose
-inputs are the same (R24's stages were shared between two checkouts this way).
+  not changed (R19). Standard-cell power recovery is the next release's work.
 
 ## Tools
 
@@ -159,7 +147,8 @@ engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
 `SIGNOFF_JOBS` given to `make ci` replace them. On commit `1c7d396` a clean
 clone passed 14 of 14 in 31 minutes 52 seconds with these counts, beside the
-sign-off runs of R21, on `d5c5ed1` in 33 minutes 40 seconds with
+sign-off runs of R21, on `c9ce512` in 32 minutes 55 seconds with
+`THREADS=3 SIGNOFF_JOBS=2` beside R25's engine route, on `d5c5ed1` in 33 minutes 40 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R24's top route, on `f8ab34b` in 29 minutes 29 seconds beside a sign-off
 run on 4 jobs, and on `6c3e282` in 27 minutes 38 seconds with
 `THREADS=3 SIGNOFF_JOBS=2`, beside a detailed route on 10 threads. The chain took 18
@@ -182,7 +171,8 @@ changes), `make check-floorplan` and
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
 clean checkout and runs the whole sign-off of each, then the project's own
 checks (`make check-final`, `make flat-timing`, `make scan-sim`,
-`make power-ratios`, `make xcheck-final`). It runs outside CI. Synthesis, floorplan and placement
+`make power-ratios`, `make xcheck-final`, whose broken inputs are
+`make xcheck-final-broken` and `make xcheck-final-short-flush`). It runs outside CI. Synthesis, floorplan and placement
 run on 4 threads whatever `THREADS` says, as in CI, so that a full build
 places exactly as CI does. With `THREADS=12 SIGNOFF_JOBS=4` (R21) the engine
 took 2 hours 24 minutes to GDS and the top 1 hour 17 minutes after it, beside
@@ -192,4 +182,4 @@ the engine's sign-off run. The top's sign-off run then took 40 minutes on
 the final engine's abstract. The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
 twins on the routed database after the clock ECO, and fill and GDS start
 from its database.
-`make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them and times every model against its netlist, and `make check-views-broken` must fail (Chip integration). With `THREADS=12` (R24) the engine took 1 hour 50 minutes to GDS, and the top 1 hour 15 minutes from its floorplan.
+`make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them and times every model against its netlist, and `make check-views-broken` must fail (Chip integration). With `THREADS=12` (R24) the engine took 1 hour 50 minutes to GDS, and the top 1 hour 15 minutes from its floorplan. In R25, beside CI and other runs, the engine took 2 hours 10 minutes and the top 1 hour 14 minutes. The top's three model sessions of `make views` take 8 to 9 minutes each.
