@@ -1,5 +1,5 @@
-# Scan chains stitched by location after the first global placement, each on
-# the one clock that DQ_SCAN_CHAINS gives it.
+# Scan chains stitched by location after a global placement (the level's hook
+# decides which), each on the one clock that DQ_SCAN_CHAINS gives it.
 
 namespace eval scan_stitch {
   variable block [ord::get_db_block]
