@@ -160,7 +160,11 @@ Clock trees
 
 Each level's tree is built by the stock tree builder from BUFx4, BUFx8 and
 BUFx12 in LVT, with clock wires estimated on M5 (19 ohm/um) in place of the
-platform's 51 ohm/um. The engine's registers sit behind two levels of gates,
+platform's 51 ohm/um. In the engine the builder adds no dummy loads and
+clusters up to 24 sinks within 50 um under each leaf buffer, where it chose
+about nine on its own. Judged after the tree on the same placement, that cut
+the tree's power at TT by 17% (run R26), for about 4 ps of setup slack after
+the tree's repair. The engine's registers sit behind two levels of gates,
 so its tree is about 300 ps deep at FF and 550 ps at SS. The tree builder
 balances the branches that pass one gate with chains of delay buffers, and the
 rest of the spread between gated groups is left to hold repair. The engine's
@@ -200,6 +204,17 @@ is far above the estimate that repair_design works from. In R24 sign-off read
 356.3 ps at the INVx2 that drives ``tbl_data[6]``, and 250 ps with its SLVT
 twin.
 
+A power ECO comes last, on the same extraction. In rounds with a falling guard
+(150, 100, 70, 50 and 35 ps), every data cell whose worst output slack at SS
+exceeds the guard gets its next slower twin (SLVT to LVT, LVT to RVT). A cell
+of the round goes back to its twin of before when it lies on a setup path left
+under 15 ps, on a hold path under 5 ps or beside one (its input loads the
+path's net), or drives a pin over 288 ps of slew. Clock-network cells, clock
+gates and registers keep their threshold. The stage prints the flavour mix and
+the standard-cell leakage at TT and SS before and after. On R25's engine it
+swapped 13,600 cells, and the full-load power of the block's combinational
+cells fell from 19.48 to 17.57 mW with the same activity (run R26).
+
 Placement and routing
 ---------------------
 
@@ -227,8 +242,14 @@ Scan
 
 Every plain flop is swapped for its scan twin as the synthesized netlist is
 linked, before the constraints are read, so that no exception loses the flop it
-names. The chains are stitched by location after the first global placement,
-which runs before the pins are placed. A chain leaves its scan pins, runs away
+names. At the top, the chains are stitched by location after the first global
+placement, which runs before the pins are placed. In the engine they are
+stitched after the final global placement, so the placer never sees them: when
+they were stitched after the first one, they held the traceback at the
+engine's west end (run R16), and stitching them later shortened the engine's
+functional wire at placement by 6% and its scan wire by a third, with 805
+fewer buffers (run R26). The traceback still does not sit by its ring macros:
+its mean x moved from 103 to 71 um, west of ring A. A chain leaves its scan pins, runs away
 from them along one half of its band and returns along the other. ``SDFHx1`` has only ``QN``, so each chain inverts at
 every stage.
 

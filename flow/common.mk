@@ -75,5 +75,12 @@ export ECO_SETUP_MARGIN = 5
 # difference between this extraction and sign-off's.
 export ECO_MAX_SLEW = 288
 
+# Power recovery after the timing ECO: rounds of slower twins for the data cells
+# with more setup slack than each guard (ps), and no path left under the margin.
+# The margin keeps 10 ps over the timing ECO's for the difference between this
+# extraction and sign-off's.
+export ECO_POWER_GUARDS = 150 100 70 50 35
+export ECO_POWER_MARGIN = 15
+
 # global route: M2 derated harder than the platform does (reasons in the script)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/grt_pre.tcl

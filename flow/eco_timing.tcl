@@ -12,6 +12,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_twins.tcl]
 
 read_db $::env(DQ_ECO_INPUT)
 set block [ord::get_db_block]
@@ -35,10 +36,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 # setup slack that a cell must keep before it is slowed for hold (ps)
 set setup_guard 30
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [dq_masters $block]
 
 # name of the twin one threshold slower or faster, or empty
 proc dq_twin {master direction} {
@@ -194,26 +192,5 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
 # every change is a twin in place
-set swaps [open $::env(DQ_ECO_SWAPS) w]
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    utl::error FLW 954 "eco timing: $name was added"
-  }
-  set before [dict get $masters $name]
-  set after [[$inst getMaster] getName]
-  if { $before ne $after } {
-    if { [regsub {_(SL|L|R)$} $before ""] ne [regsub {_(SL|L|R)$} $after ""] } {
-      utl::error FLW 955 "eco timing: $name went from $before to $after, which is not a twin"
-    }
-    puts "eco timing: $name $before -> $after"
-    puts $swaps "$name $before $after"
-    incr swapped
-  }
-}
-close $swaps
-if { [dict size $masters] != [llength [$block getInsts]] } {
-  utl::error FLW 956 "eco timing: cells were removed"
-}
+set swapped [dq_write_twins $block $masters $::env(DQ_ECO_SWAPS) "eco timing"]
 puts "eco timing: $swapped cells to swap to a twin, none added or moved"

@@ -243,12 +243,13 @@ orfs_late = $(call orfs,$(1),$(2),$(TOP_VIEWS)) $(LATE_ARGS)
 # $(call later_stages,LEVEL,DIR,RESULTS,SDC,NAME,GDS,VIEWS) writes the rules from placement to
 # GDS, with the GDS and the final views of the level's hardened blocks.
 define later_stages
-.PHONY: cts-$(5) grt-$(5) route-$(5) eco-$(5) eco-timing-$(5) final-$(5)
+.PHONY: cts-$(5) grt-$(5) route-$(5) eco-$(5) eco-timing-$(5) eco-power-$(5) final-$(5)
 cts-$(5): $(2)/cts.odb ## clock tree of $(1), with repair on the built tree
 grt-$(5): $(2)/grt.odb ## global route of $(1), with repair on its parasitics
 route-$(5): $(2)/routed.odb ## detailed route of $(1)
 eco-$(5): $(2)/eco.odb ## clock ECO on the routed $(1)
 eco-timing-$(5): $(2)/timed.odb ## timing ECO on the clock ECO's database of $(1)
+eco-power-$(5): $(2)/powered.odb ## threshold-voltage power recovery on the timing ECO's database of $(1)
 final-$(5): $(2)/final.gds ## fill, final database, netlist and GDS of $(1)
 
 $(2)/stamps/cts: $(2)/placed.odb $(7) FORCE
@@ -287,7 +288,7 @@ $(2)/eco.odb: $(2)/stamps/eco
 # Threshold-voltage twins for the last setup and hold misses, on the clock ECO's
 # extraction. Fill and GDS start from its database.
 $(2)/stamps/eco_timing: $(2)/eco.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_apply.py)
+	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_twins.tcl flow/eco_apply.py)
 
 $(2)/timed.odb: $(2)/stamps/eco_timing
 	rm -f $$@ $(2)/timed.swaps
@@ -295,12 +296,32 @@ $(2)/timed.odb: $(2)/stamps/eco_timing
 		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/timed.swaps
 	openroad -no_splash -python -exit flow/eco_apply.py $(2)/eco.odb $(2)/timed.swaps $$@
 
-$(2)/stamps/final: $(2)/timed.odb $(6) FORCE
-	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco_timing) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
+# Slower threshold-voltage twins where setup slack allows, on the same
+# extraction, and the flavour mix and leakage before and after at TT and SS.
+$(2)/stamps/eco_power: $(2)/timed.odb FORCE
+	@$$(call stamp_late,$(1),$(4),eco_power,$(2)/stamps/eco_timing flow/eco_power.tcl flow/eco_twins.tcl flow/eco_apply.py flow/vt_report.tcl)
+
+$(2)/powered.odb: $(2)/stamps/eco_power
+	rm -f $$@ $(2)/powered.swaps $(2)/powered.vt.txt
+	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_6_eco_power \
+		DQ_ECO_INPUT=$(ROOT)/$(2)/timed.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/powered.swaps
+	openroad -no_splash -python -exit flow/eco_apply.py $(2)/timed.odb $(2)/powered.swaps $(2)/powered.tmp.odb
+	for corner in TT SS; do \
+		for db in timed powered.tmp; do \
+			DQ_VT_DB=$(2)/$$$$db.odb DQ_VT_LABEL=$$$${db%.tmp} DQ_VT_CORNER=$$$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+				openroad -no_init -no_splash -exit flow/vt_report.tcl 2>&1 | grep '^vt report:' >> $(2)/powered.vt.txt || exit 1; \
+		done; \
+	done
+	test $$$$(grep -c '^vt report:' $(2)/powered.vt.txt) -eq 4 || { echo "eco power: the threshold-voltage report is incomplete"; exit 1; }
+	cat $(2)/powered.vt.txt
+	mv $(2)/powered.tmp.odb $$@
+
+$(2)/stamps/final: $(2)/powered.odb $(6) FORCE
+	@$$(call stamp_late,$(1),$(4),final,$(2)/stamps/eco_power) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6))
 
 $(2)/final.gds: $(2)/stamps/final
 	rm -f $$@
-	cp $(2)/timed.odb $(3)/5_route.odb
+	cp $(2)/powered.odb $(3)/5_route.odb
 	$$(call orfs_late,$(1),$(4)) $(if $(6),ADDITIONAL_GDS=$(ROOT)/$(6)) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(3)/6_final.odb $(2)/final.odb

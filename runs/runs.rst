@@ -366,3 +366,36 @@ the stale pending row of the record itself, 25 checks passed).
      - clean; no router marker
      - 1,758 (cells)
      - r25_release_build.rst
+   * - R26
+     - dq_engine
+     - 2e0a6a5 and the stitch hook, on R25's floorplan
+     - placement, and the tree stage with the stock tree
+     - +9.8
+     - 0
+     - +8.0
+     - n/a
+     - n/a
+     - 6,093 (cells, after the tree)
+     - r26_engine_scan_after_placement.rst
+   * - R27
+     - dq_engine
+     - 2e0a6a5 with CTS_ARGS, on R25's and R26's placements
+     - tree stage (seven trees); global route of the tree taken
+     - +6.1
+     - 0
+     - +8.0
+     - 0
+     - n/a
+     - 6,035 (cells, after the tree)
+     - r27_engine_clock_tree_power.rst
+   * - R28
+     - dq_engine
+     - 2e0a6a5 and the power ECO, on R25's routed engine
+     - power ECO on the routed database (no routing change)
+     - +15.1
+     - 0
+     - +5.1
+     - n/a
+     - unchanged from R25
+     - 5,650 (cells, unchanged)
+     - r28_power_eco.rst
