@@ -88,15 +88,17 @@ their own, and a chain of buffers at the root of the top's tree delays the top's
 registers until their mean arrival is no earlier than the mean of the engines'
 registers, at SS and at FF. The engines' mean is their clock pin's arrival plus
 the mean latency inside the engine from that pin, which the top's flow takes
-from ``DQ_ENGINE_CLOCK_MEAN`` (504 ps at SS and 304 ps at FF, the engine of R08
-timed from its pin with the slew of the top's branch). The view does not carry
-that mean. Its ``max_clock_tree_path`` is the latest register, and the stock
+from ``DQ_ENGINE_CLOCK_MEAN``. Since run R26 that figure is measured on the
+final engine as its timing views are written, timed from its pin with the slew
+of the top's branch (18 ps at SS and 11 ps at FF), and the top's clock-tree
+stage reads it beside the views, so it follows every rebuild of the engine.
+Until then it was a number taken from R08's engine (504 ps at SS and 304 ps at
+FF). The view itself does not carry that mean. Its ``max_clock_tree_path`` is the latest register, and the stock
 tree builder balanced the top to it, 110 to 130 ps late at SS (run R13). The top
 must not lead at either corner, because every minimum budget is 0 on both
 sides, so a lead would come straight off the hold of the lane and shared
 inputs. It may lag by up to one chain buffer (about 22 ps at SS), which comes
-out of the 80 ps with the buffer (about 19 ps) and the route. The figure must
-be measured again whenever the engine's tree changes.
+out of the 80 ps with the buffer (about 19 ps) and the route.
 
 A level leaves the engine's east edge and crosses the shared column to the top's east edge, which costs a repeated route
 and the port buffer. We give that 120 ps, so the engine keeps

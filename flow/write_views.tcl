@@ -74,4 +74,20 @@ if { $::env(DQ_VIEW) == "lef" } {
     close $channel
   }
   exec python3 [file join [file dirname [info script]] model_margins.py] $::env(DQ_VIEW_OUTPUT) $margins >@ stdout
+
+  # The mean clock latency from the pin to the final engine's registers, which
+  # the top's tree is balanced to (DQ_ENGINE_CLOCK_MEAN). It is timed from the
+  # pin with the slew that the top's engine branch gives there (18 ps at SS and
+  # 11 ps at FF, run R13), after the model, which keeps the SDC's own slew.
+  if { $source == "final" && $::env(DQ_VIEW) in {slow fast} } {
+    set_input_transition [dict get {slow 18 fast 11} $::env(DQ_VIEW)] [get_ports clk_core]
+    set mean [mean_clock_arrival clk_core]
+    if { $mean <= 0 } {
+      utl::error FLW 945 "no clock arrival at the engine's registers"
+    }
+    set channel [open [file rootname $::env(DQ_VIEW_OUTPUT)].mean w]
+    puts $channel [format %.1f $mean]
+    close $channel
+    puts [format "views: mean clock latency to the registers at %s, %.1f ps" $::env(DQ_VIEW) $mean]
+  }
 }

@@ -41,8 +41,10 @@ export PRE_RESIZE_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/resize_pre.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/$(DESIGN_NAME)/cts_post.tcl
 # mean clock latency from the engine's clock pin to its registers at SS and FF
-# (ps, R08, timed from the pin with the 18 and 11 ps of slew that the top's branch gives)
-export DQ_ENGINE_CLOCK_MEAN = 504 304
+# (ps), measured on the final engine as its views are written, timed from the
+# pin with the 18 and 11 ps of slew that the top's branch gives
+# (flow/write_views.tcl). Only the clock-tree stage reads it.
+export DQ_ENGINE_CLOCK_MEAN = $(strip $(foreach corner,slow fast,$(shell cat $(DQ_ENGINE_VIEWS)/dq_engine_$(corner).mean 2>/dev/null)))
 
 # repair
 # The rate-table write bus runs 130 um down the engines' east edges from one

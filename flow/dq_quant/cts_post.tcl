@@ -106,6 +106,9 @@ proc dq_engine_clock_branch {} {
   set port_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   set port_y [expr { max([$box yMin], [$core yMin]) / double($dbu) }]
 
+  if { [llength $::env(DQ_ENGINE_CLOCK_MEAN)] != 2 } {
+    utl::error FLW 969 "DQ_ENGINE_CLOCK_MEAN is '$::env(DQ_ENGINE_CLOCK_MEAN)', not two figures: the final engine's views give them"
+  }
   foreach corner {slow fast} libs [list $::env(DQ_SLOW_LIBS) $::env(DQ_FAST_LIBS)] inside $::env(DQ_ENGINE_CLOCK_MEAN) {
     lassign [dq_view_clock_paths $libs] view_min view_max
     if { $inside < $view_min || $inside > $view_max } {
