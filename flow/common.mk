@@ -64,8 +64,11 @@ export POST_CTS_TCL = $(FLOW_ROOT)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# ECO on the routed database: leaf clock nets wider than this (um) are split
+# ECO on the routed database: leaf clock nets wider than this (um) are split,
+# and so are leaves whose driver and sinks span more than ECO_LEAF_WIRE in x and
+# y together (run R29: two such leaves read 73 and 85 ps of clock slew at TT)
 export ECO_LEAF_SPAN = 50
+export ECO_LEAF_WIRE = 60
 
 # Timing ECO after it, on the routed parasitics (ps). Hold keeps 5 ps for the 4
 # to 6 ps that flat timing loses against a level timed alone.

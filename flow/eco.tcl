@@ -1,7 +1,8 @@
 # ECO on the routed database: leaf clock nets that still spread too wide
 #
 # The tree stage splits them already (leaf_split.tcl). Whatever the repairs and
-# legalization after it stretched again is split here, with only the new cells
+# legalization after it stretched again is split here, and so is a leaf with a
+# long wire from its driver (leaf_wire.tcl), with only the new and moved cells
 # placed and only the touched nets routed again. With nothing to split, the
 # database passes through unchanged.
 
@@ -9,6 +10,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] leaf_split.tcl]
+source [file join [file dirname [info script]] leaf_wire.tcl]
 
 read_db $::env(DQ_ECO_INPUT)
 set block [ord::get_db_block]
@@ -96,7 +98,14 @@ foreach entry $stretched {
   puts [format "eco:   %s, %d sinks over %.1f um along %s" [$net getName] \
     [llength $sinks] [expr { $width / double([$block getDbUnitsPerMicron]) }] [lindex {x y} $axis]]
 }
-if { [llength $stretched] == 0 } {
+set wire $::env(ECO_LEAF_WIRE)
+set long [dq_long_leaves $block $wire [lmap entry $stretched { lindex $entry 0 }]]
+puts "eco: [llength $long] further leaf clock nets over $wire um in x and y with their driver"
+foreach entry $long {
+  lassign $entry net driver sinks axis
+  puts [format "eco:   %s, %d sinks, cut along %s" [$net getName] [llength $sinks] [lindex {x y} $axis]]
+}
+if { [llength $stretched] == 0 && [llength $long] == 0 } {
   file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)
   # file copy keeps the routed database's date, which is older than this
   # stage's stamp, so make would run the stage again each time
@@ -110,6 +119,13 @@ if { [llength $stretched] == 0 } {
 remove_fillers
 global_route -start_incremental
 lassign [dq_split_leaves $block $stretched $span] touched added
+lassign [dq_halve_leaves $block $long] more moved
+foreach net $more {
+  if { [lsearch -exact $touched $net] < 0 } {
+    lappend touched $net
+  }
+}
+lappend added {*}$moved
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $added $inst] < 0 } {

@@ -20,28 +20,55 @@ proc dq_center {iterm} {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# register sinks of a clock net behind a buffer or clock gate
+proc dq_leaf_sinks {net} {
+  if { [$net getSigType] != "CLOCK" } {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![dq_is_clock_driver [$driver getInst]] } {
+    return {}
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && ![dq_is_clock_driver $inst] && ![$inst isBlock] } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# A copy of a leaf's driver with its own output net, fed from the driver's
+# inputs, so a clock gate's copy shares its enable. Returns {copy output
+# input_nets}; the copy is not placed yet.
+proc dq_copy_driver {block driver_inst name net_name} {
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  set inputs {}
+  foreach iterm [$driver_inst getITerms] {
+    set copy_term [$copy findITerm [[$iterm getMTerm] getName]]
+    if { [$iterm isOutputSignal] } {
+      $copy_term connect $output
+    } elseif { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      $copy_term connect [$iterm getNet]
+      lappend inputs [$iterm getNet]
+    }
+  }
+  return [list $copy $output $inputs]
+}
+
 # leaf nets wider than the limit along x or y, each as {net driver sinks width axis}
 proc dq_stretched_leaves {block span_um} {
   set limit [expr { round($span_um * [$block getDbUnitsPerMicron]) }]
   set found {}
   foreach net [$block getNets] {
-    if { [$net getSigType] != "CLOCK" } {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![dq_is_clock_driver [$driver getInst]] } {
-      continue
-    }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && ![dq_is_clock_driver $inst] && ![$inst isBlock] } {
-        lappend sinks $iterm
-      }
-    }
+    set sinks [dq_leaf_sinks $net]
     if { [llength $sinks] < 2 } {
       continue
     }
+    set driver [$net getFirstOutput]
     set xs [lmap iterm $sinks { lindex [dq_center $iterm] 0 }]
     set ys [lmap iterm $sinks { lindex [dq_center $iterm] 1 }]
     set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
@@ -94,18 +121,10 @@ proc dq_split_leaves {block stretched span_um} {
         continue
       }
       incr count
-      set copy [odb::dbInst_create $block $master "split_clkbuf_$count"]
-      set output [odb::dbNet_create $block "split_clknet_$count"]
-      $output setSigType CLOCK
-      foreach iterm [$driver_inst getITerms] {
-        set copy_term [$copy findITerm [[$iterm getMTerm] getName]]
-        if { [$iterm isOutputSignal] } {
-          $copy_term connect $output
-        } elseif { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-          $copy_term connect [$iterm getNet]
-          if { [lsearch -exact $touched [$iterm getNet]] < 0 } {
-            lappend touched [$iterm getNet]
-          }
+      lassign [dq_copy_driver $block $driver_inst "split_clkbuf_$count" "split_clknet_$count"] copy output inputs
+      foreach input $inputs {
+        if { [lsearch -exact $touched $input] < 0 } {
+          lappend touched $input
         }
       }
       set xs {}

@@ -278,7 +278,7 @@ $(2)/routed.odb: $(2)/stamps/route
 
 # The clock ECO reads the routed database.
 $(2)/stamps/eco: $(2)/routed.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl) CORNERS=typical
+	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl flow/leaf_wire.tcl) CORNERS=typical
 
 $(2)/eco.odb: $(2)/stamps/eco
 	rm -f $$@
