@@ -55,29 +55,6 @@ proc dq_slower {master} {
   return $twin
 }
 
-proc dq_escape {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc dq_report {args} {
-  sta::redirect_string_begin
-  report_checks {*}$args
-  return [sta::redirect_string_end]
-}
-
-# a port or pin by name: a bit of a bus port is found only by its plain name
-proc dq_object {name} {
-  set plain [dq_key $name]
-  set pattern [dq_escape $plain]
-  foreach candidate [list $plain $pattern] {
-    set port [get_ports -quiet $candidate]
-    if { $port ne "" } {
-      return $port
-    }
-  }
-  return [dq_pin $plain]
-}
-
 # data cells: every cell with a slower twin, but for registers, clock gates
 # and the cells of the clock network
 set masters [dq_masters $block]
@@ -128,12 +105,6 @@ proc dq_cell_slack {inst pins} {
   return $worst
 }
 
-# Cells are kept by their name without escapes, which is how both the database
-# and the timing reports can be matched.
-proc dq_key {name} {
-  return [string map {\\ ""} $name]
-}
-
 proc dq_swap {name master} {
   set inst [sta::find_instance $name]
   if { $inst eq "NULL" || $inst eq "" } {
@@ -166,35 +137,6 @@ proc dq_path_pins {kind endpoint} {
     }
   }
   return $pins
-}
-
-# the driver pins of the net on a pin or port
-proc dq_drivers {name} {
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set port [get_ports -quiet $candidate]
-    if { $port ne "" } {
-      return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==output"]
-    }
-  }
-  set pin [dq_pin $name]
-  if { [llength $pin] != 1 } {
-    return {}
-  }
-  if { [get_property $pin direction] eq "output" } {
-    return $pin
-  }
-  return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
-}
-
-# a pin by its name as the database or a report writes it
-proc dq_pin {name} {
-  foreach candidate [list $name [string map {[ \\[ ] \\]} [dq_key $name]]] {
-    set pin [sta::find_pin $candidate]
-    if { $pin ne "NULL" && $pin ne "" } {
-      return $pin
-    }
-  }
-  return [get_pins -quiet [string map {[ \\[ ] \\]} [dq_key $name]]]
 }
 
 proc dq_mark {var round key} {

@@ -60,27 +60,10 @@ proc dq_twin {master direction} {
 # again, since no pin moves.
 global_route -start_incremental
 
-# Path ends from find_timing_paths crash on their properties in this build
-# (sta::Path::vertex), so the paths are read back from report_checks.
-proc dq_report {args} {
-  sta::redirect_string_begin
-  report_checks {*}$args
-  return [sta::redirect_string_end]
-}
-
 proc dq_report_slews {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -digits 1
   return [sta::redirect_string_end]
-}
-
-proc dq_object {name} {
-  set pattern [string map {[ \\[ ] \\]} $name]
-  set port [get_ports -quiet $pattern]
-  if { $port ne "" } {
-    return $port
-  }
-  return [get_pins $pattern]
 }
 
 # slew: the extracted bus wires couple far more than the routing estimate that
@@ -98,13 +81,7 @@ for { set round 1 } { $round <= 2 } { incr round } {
     }
     # a bit of an engine's bus pin is found only by its plain name
     set pin_name [string map {\\ ""} $pin_name]
-    set pin [get_pins -quiet $pin_name]
-    if { $pin eq "" } {
-      set pin [dq_object $pin_name]
-    }
-    if { [get_property $pin direction] ne "output" } {
-      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    }
+    set pin [dq_drivers $pin_name]
     if { [llength $pin] != 1 } {
       continue
     }

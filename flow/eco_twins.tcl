@@ -1,5 +1,6 @@
-# Shared by the timing and power ECO sessions: the masters before the session,
-# and the swap list that flow/eco_apply.py makes on the routed database.
+# Shared by the timing and power ECO sessions: names, reports, the masters
+# before the session, and the swap list that flow/eco_apply.py makes on the
+# routed database.
 
 # name -> master of every instance
 proc dq_masters {block} {
@@ -35,4 +36,64 @@ proc dq_write_twins {block masters path stage} {
     utl::error FLW 956 "$stage: cells were removed"
   }
   return $swapped
+}
+
+proc dq_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Cells are kept by their name without escapes, which is how both the database
+# and the timing reports can be matched.
+proc dq_key {name} {
+  return [string map {\\ ""} $name]
+}
+
+# Path ends from find_timing_paths crash on their properties in this build
+# (sta::Path::vertex), so paths are read back from report_checks.
+proc dq_report {args} {
+  sta::redirect_string_begin
+  report_checks {*}$args
+  return [sta::redirect_string_end]
+}
+
+# a pin by its name as the database or a report writes it
+proc dq_pin {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} [dq_key $name]]] {
+    set pin [sta::find_pin $candidate]
+    if { $pin ne "NULL" && $pin ne "" } {
+      return $pin
+    }
+  }
+  return [get_pins -quiet [string map {[ \\[ ] \\]} [dq_key $name]]]
+}
+
+# a port or pin by name: a bit of a bus port is found only by its plain name
+proc dq_object {name} {
+  set plain [dq_key $name]
+  set pattern [dq_escape $plain]
+  foreach candidate [list $plain $pattern] {
+    set port [get_ports -quiet $candidate]
+    if { $port ne "" } {
+      return $port
+    }
+  }
+  return [dq_pin $plain]
+}
+
+# the driver pins of the net on a pin or port
+proc dq_drivers {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set port [get_ports -quiet $candidate]
+    if { $port ne "" } {
+      return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==output"]
+    }
+  }
+  set pin [dq_pin $name]
+  if { [llength $pin] != 1 } {
+    return {}
+  }
+  if { [get_property $pin direction] eq "output" } {
+    return $pin
+  }
+  return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
 }
