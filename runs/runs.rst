@@ -399,3 +399,14 @@ the stale pending row of the record itself, 25 checks passed).
      - unchanged from R25
      - 5,650 (cells, unchanged)
      - r28_power_eco.rst
+   * - R29
+     - dq_engine
+     - ced56d8 to a0c375a in the working copy's build folder
+     - detailed route, clean; clock ECO with the leaf-wire cut running at the record; no sign-off
+     - +5.1 (global route)
+     - 0
+     - n/a
+     - 0
+     - 0 router violations
+     - n/a
+     - r29_engine_power_build.rst

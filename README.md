@@ -32,6 +32,21 @@ gives release 1.0.1's figures, from R25.
 
 Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
+Release 1.1, standard-cell power recovery at the same clock, die and
+function, is in progress and is not signed off. The flow now stitches the
+engine's scan chains after its final global placement (R26), builds the
+engine's tree without dummy loads and with larger leaf clusters (R27), and
+ends each level's ECOs with a power ECO that gives data cells with setup
+slack to spare their slower threshold-voltage twins (R28). The top's tree
+is balanced to the engine's clock mean as the final engine's views measure
+it. Judged on R25's databases, the power ECO alone takes 1.91 mW (4.4%) off
+the block's full-load cell power, and the tree 17% off the engine's clock
+power at TT. The first engine built with all of it (R29) reached detailed
+route cleanly and showed two leaves over the clock-slew bar, which the clock
+ECO now cuts in two. That build's ECOs, its top, its power runs and every
+sign-off run are still to come, so the target of 10% under R21's 43.7 mW
+has no figure yet. The figures below are still release 1.0.1's.
+
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
@@ -107,9 +122,19 @@ Open:
   reads every pin under 320 ps, with 44.5 ps to spare at the worst (R25).
 - The traceback stays at the engine's west end. A region beside its ring
   macros shortened its scan hops but cost 35 ps at placement and overflowed
-  global route (R16).
+  global route (R16). With the chains stitched after the final global
+  placement it moved further west (R26), so the chains were not what held it.
 - The engine's clock latency comes from three gated trees in a row, and is
-  not changed (R19). Standard-cell power recovery is the next release's work.
+  not changed (R19). Folding the root gate's enable into the unit gates would
+  remove one tree, but it changes the gating levels of the specification and
+  needs a design review first. It is not started.
+- Release 1.1's power recovery: R29's engine ECOs with the leaf-wire cut, the
+  top built on that engine, the power runs against the target, both levels'
+  sign-off and release runs, and `doc/power.rst` with its before-and-after
+  tables, all from a clean clone. `runs/signoff.csv` still holds R25's
+  figures, which the new power figures will leave by more than 2%, so the
+  first whole sign-off runs on the new build must be `--record` runs. Size
+  recovery after routing (which moves cells) is not done.
 
 ## Tools
 
@@ -147,7 +172,8 @@ engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
 `SIGNOFF_JOBS` given to `make ci` replace them. On commit `1c7d396` a clean
 clone passed 14 of 14 in 31 minutes 52 seconds with these counts, beside the
-sign-off runs of R21, on `c9ce512` in 32 minutes 55 seconds with
+sign-off runs of R21, on `ec82ceb` in 36 minutes 17 seconds with
+`THREADS=3 SIGNOFF_JOBS=2` beside R29's engine tree and global route, on `c9ce512` in 32 minutes 55 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R25's engine route, on `d5c5ed1` in 33 minutes 40 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R24's top route, on `f8ab34b` in 29 minutes 29 seconds beside a sign-off
 run on 4 jobs, and on `6c3e282` in 27 minutes 38 seconds with
@@ -165,7 +191,7 @@ enable, `make place-engine` and `make place-top` run the flow through
 placement, `make final-engine` and `make final-top` run it to GDS through
 the clock tree, global route, detailed route and the clock and timing ECOs on
 the routed database (`make cts-engine`, `grt-engine`, `route-engine`,
-`eco-engine`, `eco-timing-engine` and the same for `-top`; each stage restarts only when its inputs' content
+`eco-engine`, `eco-timing-engine`, `eco-power-engine` and the same for `-top`; each stage restarts only when its inputs' content
 changes), `make check-floorplan` and
 `make check-final` check the floorplan rules, `make early` runs the constraint
 checks before routing, and `make signoff` rebuilds both levels to GDS from a
@@ -180,6 +206,10 @@ the engine's sign-off run. The top's sign-off run then took 40 minutes on
 `SIGNOFF_JOBS=8`, most of it in DRC and mutants, and the project's checks
 37 minutes. The top's floorplan waits for the final engine, because it reads
 the final engine's abstract. The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
-twins on the routed database after the clock ECO, and fill and GDS start
-from its database.
+twins on the routed database after the clock ECO. The power ECO (`make
+eco-power-engine`, R28) then gives data cells with setup slack to spare their
+slower twins and prints the flavour mix and leakage before and after, and fill
+and GDS start from its database. `make power-report` writes `doc/power.rst`
+with a comparison against `doc/power_release_1.0.1.json`, the summary of
+R25's power runs that `make power-summary` wrote.
 `make views` writes the chip-integration views of the final top into `build/views`, `make check-views` checks them and times every model against its netlist, and `make check-views-broken` must fail (Chip integration). With `THREADS=12` (R24) the engine took 1 hour 50 minutes to GDS, and the top 1 hour 15 minutes from its floorplan. In R25, beside CI and other runs, the engine took 2 hours 10 minutes and the top 1 hour 14 minutes. The top's three model sessions of `make views` take 8 to 9 minutes each.
