@@ -62,8 +62,11 @@ far from its pin. The ECO sessions now share one lookup for ports and pins,
 which tries the plain bus-bit name first (``flow/eco_twins.tcl``).
 
 Not finished at the time of this record: the clock ECO with the new rule was
-in detailed route (697 violations after its first pass, against none before
-the edit), and the timing ECO, the power ECO, fill, GDS, the engine's views,
-the top and every sign-off run were still to run. So the clock-slew fix, the
-R28 stage on this engine and the power target have no figure from this build
-yet.
+in detailed route, with 697 violations after its first pass and 529 after its
+second (about 17 minutes each), against none before the edit. Two moved
+drivers and four new buffers should not disturb so much, so the legalized
+positions of the new cells, and the nets that the router rips up around them,
+are the first thing to read when the run ends. The timing ECO, the power ECO,
+fill, GDS, the engine's views, the top and every sign-off run were still to
+run. So the clock-slew fix, the R28 stage on this engine and the power target
+have no figure from this build yet.
