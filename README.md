@@ -40,12 +40,14 @@ ends each level's ECOs with a power ECO that gives data cells with setup
 slack to spare their slower threshold-voltage twins (R28). The top's tree
 is balanced to the engine's clock mean as the final engine's views measure
 it. Judged on R25's databases, the power ECO alone takes 1.91 mW (4.4%) off
-the block's full-load cell power, and the tree 17% off the engine's clock
-power at TT. The first engine built with all of it (R29) reached detailed
+the block's full-load cell power, and the new tree 17% off the engine's
+clock power at TT in an estimate after the tree stage. The first engine built with all of it (R29) reached detailed
 route cleanly and showed two leaves over the clock-slew bar, which the clock
 ECO now cuts in two. That build's ECOs, its top, its power runs and every
 sign-off run are still to come, so the target of 10% under R21's 43.7 mW
-has no figure yet. The figures below are still release 1.0.1's.
+has no figure yet. The current commit differs from release 1.0.1 in its
+flow only (the RTL is unchanged), and a build of it has not been signed off.
+The figures below are still release 1.0.1's.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
