@@ -174,7 +174,7 @@ engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
 `SIGNOFF_JOBS` given to `make ci` replace them. On commit `1c7d396` a clean
 clone passed 14 of 14 in 31 minutes 52 seconds with these counts, beside the
-sign-off runs of R21, on `ec82ceb` in 36 minutes 17 seconds with
+sign-off runs of R21, on `034adb9` in 29 minutes 40 seconds and on `ec82ceb` in 36 minutes 17 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R29's engine tree and global route, on `c9ce512` in 32 minutes 55 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R25's engine route, on `d5c5ed1` in 33 minutes 40 seconds with
 `THREADS=3 SIGNOFF_JOBS=2` beside R24's top route, on `f8ab34b` in 29 minutes 29 seconds beside a sign-off
