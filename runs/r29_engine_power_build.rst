@@ -64,7 +64,7 @@ which tries the plain bus-bit name first (``flow/eco_twins.tcl``).
 Not finished at the time of this record: the clock ECO with the new rule was
 in detailed route, with 697 violations after its first pass, 529 after its
 second and 524 after its third (about 17 minutes each), against none before
-the edit, so it was not converging. Two moved
+the edit. It was not converging and was stopped there. Two moved
 drivers and four new buffers should not disturb so much, so the legalized
 positions of the new cells, and the nets that the router rips up around them,
 are the first thing to read when the run ends. The timing ECO, the power ECO,
