@@ -82,11 +82,20 @@ proc dq_object {name} {
 
 # the driver pins of the net on a pin or port
 proc dq_drivers {name} {
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set port [get_ports -quiet $candidate]
-    if { $port ne "" } {
-      return [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==output"]
+  # a port: the timer finds no net of a port, so the database gives the
+  # output pins on the port's net
+  set bterm [[ord::get_db_block] findBTerm [dq_key $name]]
+  if { $bterm ne "NULL" } {
+    set drivers {}
+    set net [$bterm getNet]
+    if { $net ne "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend drivers [dq_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
     }
+    return $drivers
   }
   set pin [dq_pin $name]
   if { [llength $pin] != 1 } {
