@@ -198,13 +198,18 @@ routing only the touched nets. A timing ECO follows, which only swaps cells for
 their threshold-voltage twins (same footprint and pins), so no net is routed
 again. It first gives every driver whose extracted slew exceeds 288 ps (the
 Liberty limit of 320 ps less 10%) its faster twin, then slows cells for hold
-and speeds them for setup. The rate-table bus needs the first step: its bits
+and speeds them for setup. Each hold path that the swaps leave under 5 ps gets
+one RVT BUFx2 ahead of its endpoint pin,
+placed at the endpoint's cell and legalized alone, with its two nets routed
+again and the database extracted anew. R29's engine needed it on a scan hop
+between two adjacent flops, where the launching flop was already RVT and the
+clock ECO had moved its leaf driver. The rate-table bus needs the first step: its bits
 run side by side for 130 um down the engines' east edges, and their coupling
 is far above the estimate that repair_design works from. In R24 sign-off read
 356.3 ps at the INVx2 that drives ``tbl_data[6]``, and 250 ps with its SLVT
 twin.
 
-A power ECO comes last, on the same extraction. In rounds with a falling guard
+A power ECO comes last, on the timing ECO's extraction. In rounds with a falling guard
 (150, 100, 70, 50 and 35 ps), every data cell whose worst output slack at SS
 exceeds the guard gets its next slower twin (SLVT to LVT, LVT to RVT). A cell
 of the round goes back to its twin of before when it lies on a setup path left
@@ -213,7 +218,7 @@ path's net), or drives a pin over 288 ps of slew. Clock-network cells, clock
 gates and registers keep their threshold. The stage prints the flavour mix and
 the standard-cell leakage at TT and SS before and after. On R25's engine it
 swapped 13,600 cells, and the full-load power of the block's combinational
-cells fell from 19.48 to 17.57 mW with the same activity (run R26).
+cells fell from 19.48 to 17.57 mW with the same activity (run R28).
 
 Placement and routing
 ---------------------

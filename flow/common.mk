@@ -73,6 +73,8 @@ export ECO_LEAF_WIRE = 60
 # Timing ECO after it, on the routed parasitics (ps). Hold keeps 5 ps for the 4
 # to 6 ps that flat timing loses against a level timed alone.
 export ECO_HOLD_MARGIN = 5
+# one buffer ahead of each hold miss that no slower twin lifts (run R29)
+export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_SETUP_MARGIN = 5
 # Drivers over this slew get a faster twin: Liberty's 320 ps less 10% for the
 # difference between this extraction and sign-off's.

@@ -1,7 +1,7 @@
 # Power recovery on the routed database: slower threshold-voltage twins where
 # setup slack allows
 #
-# Runs after the timing ECO, on its database and the clock ECO's extraction
+# Runs after the timing ECO, on its database and its extraction
 # (a twin swap moves no pin, so the wires and their parasitics stay valid).
 # Like the timing ECO, this session only chooses the swaps, and
 # flow/eco_apply.py makes them on the routed database. No cell is added, moved

@@ -4,8 +4,8 @@
 # threshold implant (their LEF and GDS compared alike), so a swap keeps the
 # routing as it is and needs no router. Drivers near the slew limit and setup
 # misses get faster twins, hold misses slower twins on their data path, and no
-# cell is added or moved. This
-# session only chooses the swaps: in it the tools' database callbacks destroy
+# cell is added or moved. Hold misses that no twin lifts are listed for the
+# hold buffers of flow/eco_hold.tcl. This session only chooses the swaps: in it the tools' database callbacks destroy
 # the wires of every net on a swapped cell, so flow/eco_apply.py makes them on
 # the routed database in a plain odb session.
 
@@ -168,6 +168,20 @@ report_worst_slack -min -digits 2
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 
+# Hold misses that no twin could lift over the margin, for the hold buffers
+# of flow/eco_hold.tcl (run R29: a scan hop between two adjacent flops whose
+# only driver was already the slowest flavour)
+set held [open $::env(DQ_ECO_HOLD) w]
+set ends [dq_report -path_delay min -format end -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $hold_margin -digits 2]
+foreach line [split $ends "\n"] {
+  if { [regexp {^(\S+) .*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> endpoint slack] } {
+    puts $held "[dq_key $endpoint] $slack"
+    puts "eco timing: hold $endpoint $slack ps is left for a buffer"
+  }
+}
+close $held
+
 # every change is a twin in place
 set swapped [dq_write_twins $block $masters $::env(DQ_ECO_SWAPS) "eco timing"]
-puts "eco timing: $swapped cells to swap to a twin, none added or moved"
+puts "eco timing: $swapped cells to swap to a twin, none added or moved here"

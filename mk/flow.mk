@@ -286,17 +286,25 @@ $(2)/eco.odb: $(2)/stamps/eco
 		DQ_ECO_INPUT=$(ROOT)/$(2)/routed.odb DQ_ECO_OUTPUT=$(ROOT)/$$@
 
 # Threshold-voltage twins for the last setup and hold misses, on the clock ECO's
-# extraction. Fill and GDS start from its database.
+# extraction, then a buffer for each hold miss that no twin lifted, with its
+# two nets routed again and the database extracted anew.
 $(2)/stamps/eco_timing: $(2)/eco.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_twins.tcl flow/eco_apply.py)
+	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_twins.tcl flow/eco_apply.py flow/eco_hold.tcl)
 
 $(2)/timed.odb: $(2)/stamps/eco_timing
-	rm -f $$@ $(2)/timed.swaps
+	rm -f $$@ $(2)/timed.swaps $(2)/timed.hold $(2)/timed.swapped.odb $(2)/timed.tmp.odb $(3)/timed.spef
 	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_timing \
-		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/timed.swaps
-	openroad -no_splash -python -exit flow/eco_apply.py $(2)/eco.odb $(2)/timed.swaps $$@
+		DQ_ECO_INPUT=$(ROOT)/$(2)/eco.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/timed.swaps \
+		DQ_ECO_HOLD=$(ROOT)/$(2)/timed.hold
+	openroad -no_splash -python -exit flow/eco_apply.py $(2)/eco.odb $(2)/timed.swaps $(2)/timed.swapped.odb
+	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+		DQ_ECO_INPUT=$(ROOT)/$(2)/timed.swapped.odb DQ_ECO_OUTPUT=$(ROOT)/$(2)/timed.tmp.odb \
+		DQ_ECO_HOLD=$(ROOT)/$(2)/timed.hold DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SPEF_OUT=$(ROOT)/$(3)/timed.spef
+	test -s $(3)/timed.spef
+	rm $(2)/timed.swapped.odb
+	mv $(2)/timed.tmp.odb $$@
 
-# Slower threshold-voltage twins where setup slack allows, on the same
+# Slower threshold-voltage twins where setup slack allows, on the timing ECO's
 # extraction, and the flavour mix and leakage before and after at TT and SS.
 $(2)/stamps/eco_power: $(2)/timed.odb FORCE
 	@$$(call stamp_late,$(1),$(4),eco_power,$(2)/stamps/eco_timing flow/eco_power.tcl flow/eco_twins.tcl flow/eco_apply.py flow/vt_report.tcl)
@@ -304,7 +312,7 @@ $(2)/stamps/eco_power: $(2)/timed.odb FORCE
 $(2)/powered.odb: $(2)/stamps/eco_power
 	rm -f $$@ $(2)/powered.swaps $(2)/powered.vt.txt
 	$$(call orfs_late,$(1),$(4)) run RUN_SCRIPT=$(ROOT)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_6_eco_power \
-		DQ_ECO_INPUT=$(ROOT)/$(2)/timed.odb DQ_ECO_SPEF=$(ROOT)/$(3)/eco.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/powered.swaps
+		DQ_ECO_INPUT=$(ROOT)/$(2)/timed.odb DQ_ECO_SPEF=$(ROOT)/$(3)/timed.spef DQ_ECO_SWAPS=$(ROOT)/$(2)/powered.swaps
 	openroad -no_splash -python -exit flow/eco_apply.py $(2)/timed.odb $(2)/powered.swaps $(2)/powered.tmp.odb
 	for corner in TT SS; do \
 		for db in timed powered.tmp; do \
