@@ -138,24 +138,50 @@ for { set round 1 } { $round <= 8 } { incr round } {
       set setup [get_property $pin slack_max]
       if { $setup > $best_slack } {
         set best $name
+        set best_master $master
         set best_twin $twin
         set best_slack $setup
       }
     }
     if { $best ne "" } {
       dict set chosen $best 1
-      lappend plan [list $best $best_twin $endpoint $slack $best_slack]
+      lappend plan [list $best $best_master $best_twin $endpoint $slack $best_slack]
     }
   }
   if { [llength $plan] == 0 } {
     break
   }
+  set round_masters [dict create]
   foreach step $plan {
-    lassign $step name twin endpoint slack setup
+    lassign $step name master twin endpoint slack setup
     puts [format "eco timing: hold %s %s ps, %s to %s (setup slack %s ps)" $endpoint $slack $name $twin $setup]
     replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $twin
+    dict set round_masters [dq_key $name] $master
     incr slowed
   }
+  # A slower twin that now drives a pin over the slew limit goes back and is
+  # not slowed again; its path is left for a hold buffer (run R29: a flop on an
+  # 81 um net took RVT for a scan hop, and sign-off read 322.8 ps at SS).
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  foreach line [split [dq_report_slews] "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name slew] } {
+      continue
+    }
+    set pin [dq_drivers [string map {\\ ""} $pin_name]]
+    if { [llength $pin] != 1 } {
+      continue
+    }
+    set name [dq_key [get_full_name [get_cells -of_objects $pin]]]
+    if { ![dict exists $round_masters $name] } {
+      continue
+    }
+    puts [format "eco timing: hold twin of %s goes back, %s at %s ps" $name $pin_name $slew]
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [dict get $round_masters $name]
+    dict unset round_masters $name
+    dict set sped $name 1
+    incr slowed -1
+  }
+  set_max_transition 100000 [current_design]
 }
 puts "eco timing: $slowed cells slowed for hold"
 
