@@ -61,13 +61,96 @@ The chains are now stitched after placement, so the chain's last flop can sit
 far from its pin. The ECO sessions now share one lookup for ports and pins,
 which tries the plain bus-bit name first (``flow/eco_twins.tcl``).
 
-Not finished at the time of this record: the clock ECO with the new rule was
-in detailed route, with 697 violations after its first pass, 529 after its
-second and 524 after its third (about 17 minutes each), against none before
-the edit. It was not converging and was stopped there. Two moved
-drivers and four new buffers should not disturb so much, so the legalized
-positions of the new cells, and the nets that the router rips up around them,
-are the first thing to read when the run ends. The timing ECO, the power ECO,
-fill, GDS, the engine's views, the top and every sign-off run were still to
-run. So the clock-slew fix, the R28 stage on this engine and the power target
-have no figure from this build yet.
+The clock ECO with the new cut was first stopped after three passes of its
+detailed route (697, 529 and 524 violations). Run again on the same database
+and 14 threads, it went on to 9 violations in its fourth pass, when the
+router widens its rip-up, and to 0 in its fifth, 44 minutes in all. The cut
+did what it was for::
+
+    eco: worst clock-pin slew 54.2 ps at u_acs/cost_in[42]$_DFF_P_/CLK, 0 of 4718 pins over 55 ps
+    eco: mean clock arrival 406.3 ps; port register furthest from it u_traceback/lvl_valid$_SDFF_PN0_, 41.9 ps
+
+The router passes over the whole block in every iteration, however few nets
+are dirty, so each pass takes 8 to 17 minutes whatever the edit.
+
+The timing ECO then stopped twice, both times in the flow:
+
+- Its slew step reached the ``scan_out[1]`` port, whose slew the extraction
+  read at 314.3 ps, and the timer takes no port in ``get_nets -of_objects``.
+  The drivers on a port's net now come from the database (commit ``d77f0ff``),
+  and the port's ``wire4882`` took its SLVT twin.
+- Its hold rounds left ``u_lane_input/block_scale3[17]`` at -0.83 ps at FF.
+  Its scan input hangs on the QN of ``u_acs/col_last``, a flop beside it, on
+  the half of ``clknet_1_0_0_root_clk_regs`` that the clock ECO gave a new
+  driver (``wire_clkbuf_1``). The launching clock now comes 295.8 ps in at FF
+  against the capturing flop's 327.7 ps, and the only cell on the path, the
+  launching flop, was already RVT. Each hold path that the swaps leave under
+  the 5 ps margin now gets one RVT BUFx2 ahead of its endpoint pin, placed and
+  routed alone, with the database extracted again for the power ECO
+  (``flow/eco_hold.tcl``, commit ``7c5f070``).
+
+With both fixes the ECOs ran through, on 14 threads:
+
+==========================================  ============================
+step                                        result
+==========================================  ============================
+timing ECO, slew                            3 drivers to faster twins
+timing ECO, hold                            29 cells to slower twins
+timing ECO, setup                           2 cells to faster twins
+hold buffers                                2 (``block_scale3[17]`` -0.83 to +12.9 ps,
+                                            ``branch_cost[189]`` +4.85 to +16.5 ps);
+                                            route 361, 7, 1, 0 violations,
+                                            40 minutes
+worst slack after the hold buffers          setup +9.32 ps, hold +4.91 ps
+power ECO                                   12,497 cells to slower twins
+SLVT share, TT, before and after            25.8% to 6.0%
+leakage at TT, before and after             0.128 to 0.045 mW
+leakage at SS, before and after             0.858 to 0.359 mW
+worst slack after the power ECO             setup +8.72 ps, hold +4.91 ps
+==========================================  ============================
+
+The slacks are the ECO sessions' own, on their extraction at SS and FF; the
+sign-off run's figures are in the record of the build that follows. Fill and
+GDS then ran on the power ECO's database (``build/dq_engine/final.odb``).
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` on this engine (commit ``7c5f070``, 4 jobs)
+ended SIGNOFF FAIL, with 26 checks passed and one failed:
+
+    fail slew/func/SS: 2 pins over; worst u_candidate/place4846/A 0.3228 ns (at most 0.32), u_candidate/place4845/A 0.3228 ns (at most 0.32)
+
+Both pins hang on the QN of ``u_candidate/valid1``, whose net runs 81 um
+east to the two buffers. The timing ECO's hold rounds had given that flop its
+RVT twin for a scan hop into ``u_rate_table/g_row[6].stored[48]``, and
+nothing checked the slew after a hold swap. Since commit ``73716ea``, a cell
+of a hold round that then drives a pin over 288 ps takes its twin of before,
+and the path goes to the hold buffers. Run on this engine's clock-ECO
+database, the session sends ``valid1`` back (its own extraction reads 323.4 ps
+at ``place4846/A``) and lists ``stored[48]`` (+4.13 ps) for a buffer beside
+the two of before. That fix has not been built to GDS yet. Since the run
+failed, the figures it wrote to ``runs/signoff.csv`` were not kept, and the
+file still holds R25's.
+
+Its figures against R25's sign-off, from the run's own report:
+
+==============================  =================  ==================
+figure                          R25                R29
+==============================  =================  ==================
+setup slack, SS                 +13.1 ps           +8.72 ps
+hold slack, FF                  +5.05 ps           +4.91 ps
+clock latency, SS               522.4 ps           508.0 ps
+clock skew                      124.0 ps           104.4 ps
+clock slew, TT                  41.2 ps            54.2 ps
+port skew                       53.7 ps            54.5 ps
+cell area                       5,649.9 um2        5,661.9 um2
+wire                            220,986 um         215,037 um
+power, workload, TT             15.43 mW           14.65 mW
+of which the ring macros        8.4 mW             8.44 mW
+==============================  =================  ==================
+
+The sign-off power run puts the engine's standard cells at 6.21 mW (clock
+1.70, registers 1.82, combinational 2.70), which is the whole
+minus the macros. The block's figure against the target comes from
+``make power-ratios`` on the top built on this engine (run R30).

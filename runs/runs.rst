@@ -401,12 +401,12 @@ the stale pending row of the record itself, 25 checks passed).
      - r28_power_eco.rst
    * - R29
      - dq_engine
-     - ced56d8 to a0c375a in the working copy's build folder
-     - detailed route, clean; clock ECO with the leaf-wire cut running at the record; no sign-off
-     - +5.1 (global route)
+     - ced56d8 to 7c5f070 in the working copy's build folder
+     - GDS through the clock, timing, hold-buffer and power ECOs; SIGNOFF FAIL on slew at 2 pins (322.8 ps at SS)
+     - +8.7
      - 0
-     - n/a
+     - +4.9
      - 0
-     - 0 router violations
-     - n/a
+     - 0
+     - 5,662 (cells)
      - r29_engine_power_build.rst

@@ -51,3 +51,10 @@ export DQ_ENGINE_CLOCK_MEAN = $(strip $(foreach corner,slow fast,$(shell cat $(D
 # INVx2 a bit, which the flow's estimate kept under 320 ps but sign-off read at
 # up to 388 ps at SS (run R08). Repair aims 20% under the limit.
 export SLEW_MARGIN = 20
+
+# The clock ECO's cut of leaves with a long driver wire (ECO_LEAF_WIRE) came
+# from the engine's 24-sink clusters (run R29). At the top it would take the
+# 7-sink row leaves of the lambda table, which R25's sign-off read under the
+# 60 ps bar with the same tree (55.9 ps at TT at worst), and each cut costs a
+# detailed route of the whole top. The span split (ECO_LEAF_SPAN) stays on.
+export ECO_LEAF_WIRE = 100000
