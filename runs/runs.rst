@@ -410,3 +410,14 @@ the stale pending row of the record itself, 25 checks passed).
      - 0
      - 5,662 (cells)
      - r29_engine_power_build.rst
+   * - R30
+     - dq_quant
+     - eca6988 on R29's engine, in the working copy's build folder
+     - GDS through the ECOs; no sign-off or power run at the record
+     - +16.2 (ECO session)
+     - 0
+     - +5.0 (ECO session)
+     - 0
+     - not run
+     - n/a
+     - r30_top_on_r29.rst

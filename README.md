@@ -41,13 +41,17 @@ slack to spare their slower threshold-voltage twins (R28). The top's tree
 is balanced to the engine's clock mean as the final engine's views measure
 it. Judged on R25's databases, the power ECO alone takes 1.91 mW (4.4%) off
 the block's full-load cell power, and the new tree 17% off the engine's
-clock power at TT in an estimate after the tree stage. The first engine built with all of it (R29) reached detailed
-route cleanly and showed two leaves over the clock-slew bar, which the clock
-ECO now cuts in two. That build's ECOs, its top, its power runs and every
-sign-off run are still to come, so the target of 10% under R21's 43.7 mW
-has no figure yet. The current commit differs from release 1.0.1 in its
-flow only (the RTL is unchanged), and a build of it has not been signed off.
-The figures below are still release 1.0.1's.
+clock power at TT in an estimate after the tree stage. The first engine built with all of it (R29, commit
+`7c5f070`) reached GDS, and its whole sign-off run ended SIGNOFF FAIL on
+slew alone: two pins read 322.8 ps at SS against 320, behind a flop that the
+timing ECO had slowed for hold. The timing ECO now takes such a twin back
+(commit `73716ea`), which has not been built to GDS yet. That run read the
+engine's workload power at 14.65 mW against R25's 15.43 mW (standard cells
+6.21 mW). The top was built on that engine to GDS (R30), but neither its
+sign-off run nor the power runs had run at the last commit, so the target of
+10% under R21's 43.7 mW still has no block figure. The current commit
+differs from release 1.0.1 in its flow only (the RTL is unchanged), and a
+build of it has not been signed off. The figures below are still release 1.0.1's.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
@@ -130,10 +134,13 @@ Open:
   not changed (R19). Folding the root gate's enable into the unit gates would
   remove one tree, but it changes the gating levels of the specification and
   needs a design review first. It is not started.
-- Release 1.1's power recovery: R29's engine ECOs with the leaf-wire cut, the
-  top built on that engine, the power runs against the target, both levels'
-  sign-off and release runs, and `doc/power.rst` with its before-and-after
-  tables, all from a clean clone. `runs/signoff.csv` still holds R25's
+- Release 1.1's power recovery: the engine built again with the timing
+  ECO's slew give-back, the top on it, the power runs against the target,
+  both levels' sign-off and release runs, and `doc/power.rst` with its
+  before-and-after tables, all from a clean clone. R29's engine failed
+  sign-off on slew at two pins; R30's top reached GDS with no sign-off run,
+  and its clock ECO read 61.6 ps of clock slew at TT at a dummy load's input
+  (the bar is 60 ps). `runs/signoff.csv` still holds R25's
   figures, which the new power figures will leave by more than 2%, so the
   first whole sign-off runs on the new build must be `--record` runs. Size
   recovery after routing (which moves cells) is not done.
