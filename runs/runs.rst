@@ -413,7 +413,7 @@ the stale pending row of the record itself, 25 checks passed).
    * - R30
      - dq_quant
      - eca6988 on R29's engine, in the working copy's build folder
-     - GDS through the ECOs; no sign-off or power run at the record
+     - GDS through the ECOs; power runs afterwards: block cells 38.954 mW at full load, 10.8% under R21; sign-off's clocks and electrical checks pass; no whole sign-off run
      - +16.2 (ECO session)
      - 0
      - +5.0 (ECO session)
