@@ -51,8 +51,8 @@ plusargs = ["+test=workload", "+test=idle", "+test=one_engine", "+test=reset_cor
 [power]
 workload = "test=workload"
 # Each engine draws its own full-load power, ring macros included, from its
-# sign-off run R08 (power_mw 15.427).
-macro_mw.dq_engine = 15.427
+# sign-off run R31 (power_mw 14.651).
+macro_mw.dq_engine = 14.651
 
 # memories
 [[macro]]
