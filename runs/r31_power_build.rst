@@ -76,3 +76,35 @@ each engine 14.651 mW, this run's figure, where it charged R25's 15.427 mW.
 The ``signoff run --release`` that followed on the same engine (4 jobs, 30
 minutes) gave SIGNOFF PASS: 28 checks passed, with the record within its
 bounds and the mutants at 86.7% (26 of 30) and 90% (18 of 20), as in R25.
+
+Top
+---
+
+On the new engine views the top's build began again at its clock tree (the
+views' abstract was unchanged, so R30's floorplan and placement stood). Its
+ECOs, on the sessions' own extraction:
+
+==========================================  ============================
+step                                        result
+==========================================  ============================
+clock ECO                                   no leaf cut; worst clock-pin slew
+                                            61.2 ps at TT at ``clkload20/A``,
+                                            1 of 1,596 pins over 55 ps
+timing ECO                                  32 drivers faster for slew, 10
+                                            cells slower for hold
+hold buffers                                1: ``u_context.tbl_we[2]`` +3.20
+                                            to +19.0 ps; route 448, 444, 444,
+                                            20, 1, 1, then 0 violations, 40
+                                            minutes on 10 threads
+power ECO                                   4,130 cells to slower twins;
+                                            worst setup +40.2 to +15.0 ps
+SLVT share, TT, before and after            10.7% to 0.4%
+leakage at TT, before and after             0.023 to 0.008 mW
+leakage at SS, before and after             0.174 to 0.078 mW
+worst slack after the power ECO             setup +15.0 ps, hold +4.77 ps
+                                            (the session's extraction)
+==========================================  ============================
+
+The clock ECO's 61.2 ps is at the input of a dummy load, a pin that clocks
+nothing; sign-off's clock check reads the clock slew at the registers (44.6
+ps on R30's top, the same tree).
