@@ -27,17 +27,17 @@ dq_quant,bench_latency_max,72
 dq_quant,bench_latency_min,72
 dq_quant,bench_sustained_gcps,3.1645
 dq_quant,bench_throughput_gcps,3.4014
-dq_quant,cell_area_um2,1757.5
+dq_quant,cell_area_um2,1760.08
 dq_quant,core_area_um2,47178.5
 dq_quant,die_area_um2,49123.2
 dq_quant,excepted_endpoints,240
 dq_quant,exceptions,12
-dq_quant,hold_slack_ns,0.005507
+dq_quant,hold_slack_ns,0.004766
 dq_quant,latency_spread,0
 dq_quant,max_delays_ns,4.852
 dq_quant,period_ns,1.176
-dq_quant,power_mw,71.7842
-dq_quant,setup_slack_ns,0.02828
+dq_quant,power_mw,68.6343
+dq_quant,setup_slack_ns,0.01504
 dq_quant,synth_cells,12481
 dq_quant,timed_endpoints,8156
-dq_quant,wire_length_um,149824
+dq_quant,wire_length_um,147852
