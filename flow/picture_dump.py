@@ -14,9 +14,13 @@ def microns(box, dbu):
 
 
 def unit_of(name):
-    # flat names use dots, hierarchical ones slashes
-    head = name.replace(".", "/").split("/")[0]
-    return head if "/" in name.replace(".", "/") else "other"
+    # Flat names use dots, hierarchical ones slashes. Cells that the clock tree
+    # and the ECOs add carry a unit's name inside their own (for example
+    # clkbuf_leaf_16_u_rate\/rate_clk), so only a head that names a unit
+    # instance (u_*) is a unit, and everything else is "other".
+    path = name.replace(".", "/")
+    head = path.split("/")[0]
+    return head if "/" in path and head.startswith("u_") and not head.endswith("\\") else "other"
 
 
 def main():
