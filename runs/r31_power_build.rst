@@ -2,10 +2,12 @@ R31: the engine with the slew give-back, the top on it, signed off
 ===================================================================
 
 The engine was built again from its timing ECO on, in the working copy's
-build folder, on R29's clock-ECO database (``eco.odb``), with the flow of
-commit ``73716ea`` and later (the timing ECO's slew give-back) on 12
-threads. The top was then built again on that engine's final views from its
-clock tree on, with the scripts of commit ``91fd5b9``, on 10 threads. Both
+build folder, on R29's clock-ECO database (``eco.odb``), with the working
+copy at commit ``1a329f5`` (so with the timing ECO's slew give-back of
+``73716ea``) on 12 threads. The top was then built again on that engine's
+final views from its clock tree on, on 10 threads. The flow's files are the
+same at ``1a329f5`` and ``91fd5b9``, the commit that the power report names;
+``91fd5b9`` changed only records and the top's sign-off configuration. Both
 levels had their whole sign-off runs on these databases, then the project's
 own checks. The stages before the engine's clock ECO are R29's, built from
 commit ``ced56d8`` on; a clean clone's build of the same flow is the release
@@ -108,3 +110,74 @@ worst slack after the power ECO             setup +15.0 ps, hold +4.77 ps
 The clock ECO's 61.2 ps is at the input of a dummy load, a pin that clocks
 nothing; sign-off's clock check reads the clock slew at the registers (44.6
 ps on R30's top, the same tree).
+
+The whole ``signoff run --record`` on the final top (4 jobs, 56 minutes)
+gave SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, faults
+and record had nothing to judge. Its figures are now in ``runs/signoff.csv``
+beside the engine's. Against R25's:
+
+==============================  ===========  ===========
+figure                          R25          R31
+==============================  ===========  ===========
+setup slack, SS                 +28.3 ps     +15.0 ps
+hold slack, FF                  +5.5 ps      +4.77 ps
+hold slack, SS                  +21.5 ps     +21.4 ps
+worst slew, SS                  275.5 ps     295.7 ps
+clock latency, SS               671.8 ps     658.8 ps
+clock skew                      79.9 ps      80.7 ps
+clock slew, TT                  55.9 ps      43.9 ps
+port skew                       27.0 ps      13.1 ps
+cell area (top's own)           1,757.5 um2  1,760.1 um2
+wire (top's own)                149,824 um   147,852 um
+power, workload, TT             71.78 mW     68.63 mW
+IR drop                         1.06%        1.01%
+mutants                         27 of 30,    27 of 30,
+                                20 of 20     20 of 20
+==============================  ===========  ===========
+
+The top's power figure charges each engine the 14.651 mW of the engine's own
+sign-off run (R25's charged 15.427 mW), so it is an estimate of the block
+that the power runs below measure.
+
+``make signoff-project`` on both final databases (4 threads):
+
+==================  ======================================================
+check               result
+==================  ======================================================
+``check-final``     PASS: block utilization 59.2%, SLVT 6.0% (engine) and
+                    0.4% (top), 20,330 of 20,431 flops gated (99.5%), every
+                    floorplan rule
+``flat-timing``     FAIL as run, since it reads the parasitics of sign-off's
+                    default folders and the sign-off runs had their own
+                    (``--out``); run again on those parasitics
+                    (``FLAT_ENGINE_SPEF`` and ``FLAT_TOP_SPEF``) it passed:
+                    func setup +8.72 ps at SS, hold +10.58 ps at SS and
+                    +4.77 ps at FF; shift hold +10.58 and +4.77 ps
+``scan-sim``        PASS, every chain of both levels
+``power-ratios``    PASS: idle 9.55% of full load on cells (11.78% on all
+                    power), one engine busy 30.02% (32.81%)
+``xcheck-final``    PASS: 179 levels checked, 1,670 core edges
+==================  ======================================================
+
+Block power
+-----------
+
+The power runs of ``make power-ratios`` on the two final databases (TT,
+gate-level activity of the workload) put the block's standard-cell power at
+full load at 38.953 mW (the level tables of ``doc/power.rst`` sum to 38.956
+mW). That is 10.8% under R21's 43.685 mW, the issue's base, and 10.9% under
+R25's 43.741 mW, so the target of at least 10% under R21 is met, with 0.37
+mW to spare. By group against R25: the clock trees 12.660 to 10.172 mW
+(-19.7%), the combinational cells 19.476 to 17.209 mW (-11.6%), the
+registers 11.354 to 11.322 mW, the clock gates 0.250 to 0.254 mW. Each engine
+gives 1.15 to 1.22 mW (-11%), the top's own cells 0.05 mW (-4%). Idle falls
+from 4.317 to 3.720 mW, most of it combinational (-48%).
+
+The build carries three of the four changes that the power work named: the
+chains stitched after placement (R26), the engine's tree without dummy loads
+and with larger leaf clusters (R27), and the threshold-voltage recovery
+after routing (R28). Their shares were estimated apart only for the last two
+(R27, R28); the stitching's share of the block figure was not measured
+alone. The fourth, folding the engine's root clock gate into
+the unit gates, was not needed for the target and is not started; size
+recovery was not tried either.

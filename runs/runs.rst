@@ -7,9 +7,8 @@ something has a record in this folder.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off runs, against
 which every later run is compared within 2%. It is written by
-``signoff run --record`` and never by hand. The engine's rows come from a
-whole run on R08's final database in the working copy (SIGNOFF FAIL only on
-the stale pending row of the record itself, 25 checks passed).
+``signoff run --record`` and never by hand. Both levels' rows come from the
+passing ``--record`` runs of R31.
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +420,25 @@ the stale pending row of the record itself, 25 checks passed).
      - not run
      - n/a
      - r30_top_on_r29.rst
+   * - R31
+     - dq_engine
+     - 1a329f5 (the flow of 91fd5b9) on R29's clock-ECO database, in the working copy's build folder
+     - GDS; SIGNOFF PASS with ``--record`` and ``--release``
+     - +8.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 5,662 (cells)
+     - r31_power_build.rst
+   * - R31
+     - dq_quant
+     - 1a329f5 (the flow of 91fd5b9) on R31's engine, from the clock tree on, in the working copy's build folder
+     - GDS; SIGNOFF PASS with ``--record``; project checks pass; block cells 38.953 mW at full load, 10.8% under R21
+     - +15.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 1,760 (top's own cells)
+     - r31_power_build.rst
