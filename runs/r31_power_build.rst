@@ -139,6 +139,13 @@ The top's power figure charges each engine the 14.651 mW of the engine's own
 sign-off run (R25's charged 15.427 mW), so it is an estimate of the block
 that the power runs below measure.
 
+The ``signoff run --release`` on the same top (6 jobs, 41 minutes) ended
+SIGNOFF FAIL on the mutants alone, with 29 checks passed and the record
+within its bounds. The release counts the main bench without the clock-gate
+rules, which catches 23 of 30 (76.7%, bar 85%); the survivors are the same
+mutants as in R22 (1, 7, 10, 16, 21, 26, 29 and the control mutant 104). This
+is release 1.0.1's open bar, unchanged.
+
 ``make signoff-project`` on both final databases (4 threads):
 
 ==================  ======================================================

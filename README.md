@@ -17,71 +17,76 @@ report in `doc/power.rst` and the chip integration notes in
 ## Status
 
 Release 1.0.1 is commit `15ce34c`, with the documents that follow it. It was
-built from a clean clone (run R25). Both levels are **signed off** there:
-SIGNOFF PASS on the engine (28 checks with the locked limits compared) and on
-the top (29 checks), and the project's own checks pass. `signoff run
---release` passes on the engine. On the top it fails on the mutants alone,
-because a release counts the main bench without the clock-gate rules (23 of
-30 against 26), a bar tried three ways and still open. `make views
-check-views` passes, with every timing model of both levels within 8 ps of
-its netlist's own timing at SS and FF for every port class, and `make
-check-views-broken` fails every planted fault. The RTL stays frozen at commit
-`ae09ac7` (Adularia-DQ quantizer specification). `runs/signoff.csv` holds
-R25's figures from passing `--record` runs of both levels. The table below
-gives release 1.0.1's figures, from R25.
-
+built from a clean clone (run R25), and both levels are signed off there.
 Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
 Release 1.1, standard-cell power recovery at the same clock, die and
-function, is in progress and is not signed off. The flow now stitches the
-engine's scan chains after its final global placement (R26), builds the
-engine's tree without dummy loads and with larger leaf clusters (R27), and
-ends each level's ECOs with a power ECO that gives data cells with setup
-slack to spare their slower threshold-voltage twins (R28). The top's tree
-is balanced to the engine's clock mean as the final engine's views measure
-it. Judged on R25's databases, the power ECO alone takes 1.91 mW (4.4%) off
-the block's full-load cell power, and the new tree 17% off the engine's
-clock power at TT in an estimate after the tree stage. The first engine built with all of it (R29, commit
-`7c5f070`) reached GDS, and its whole sign-off run ended SIGNOFF FAIL on
-slew alone: two pins read 322.8 ps at SS against 320, behind a flop that the
-timing ECO had slowed for hold. The timing ECO now takes such a twin back
-(commit `73716ea`), which has not been built to GDS yet. That run read the
-engine's workload power at 14.65 mW against R25's 15.43 mW (standard cells
-6.21 mW). The top was built on that engine to GDS (R30), but neither its
-sign-off run nor the power runs had run at the last commit, so the target of
-10% under R21's 43.7 mW still has no block figure. The current commit
-differs from release 1.0.1 in its flow only (the RTL is unchanged), and a
-build of it has not been signed off. The figures below are still release 1.0.1's.
+function, is signed off on the build of run R31 and waits for its build from
+a clean clone; the top's release run carries release 1.0.1's open bar on
+mutants. R31 built the engine (from its timing ECO on, on R29's
+clock-tree and routing stages) and the top (from its clock tree on) in the
+working copy's build folder, with the flow of commit `91fd5b9`; the RTL is
+still that of release 1.0.1. On R31's databases:
+
+- `signoff run --record` gives SIGNOFF PASS on the engine (27 checks) and on
+  the top (29 checks), and `runs/signoff.csv` holds their figures.
+- `signoff run --release` gives SIGNOFF PASS on the engine (28 checks).
+  On the top it fails on the mutants alone, as release 1.0.1's did: a
+  release counts the main bench without the clock-gate rules, which catches
+  23 of 30 against 26, with the same survivors as R22's (29 other checks
+  pass). That bar stays open.
+- The project's own checks pass (`make signoff-project`: floorplan rules,
+  SLVT share, gated flops, flat timing in both modes, scan shift through
+  every chain, power ratios, the four-state run). Flat timing failed as first
+  run only because it reads sign-off's default folders, which these runs did
+  not use; run again on their parasitics it passed (R31).
+- Standard-cell power at full load, from gate-level activity of the workload
+  at TT (`make power-ratios`), is 38.95 mW. That is 10.8% under R21's
+  43.69 mW, against the target of at least 10%, and 10.9% under release
+  1.0.1's 43.74 mW. `doc/power.rst` gives it by level and group, before and
+  after.
+
+A build from a clean clone of commit `91fd5b9` (`make signoff` on 8
+threads) had reached the engine's detailed route when this state was
+committed, and did not finish, so release 1.1 is not yet named. The changes from release 1.0.1 are in the flow only: the engine's
+scan chains are stitched after its final global placement (R26), its tree
+is built without dummy loads and with larger leaf clusters (R27), each
+level's ECOs end with a timing ECO that gives hold swaps back where they
+break the slew limit, a hold-buffer step and a power ECO that gives data
+cells with setup slack to spare their slower threshold-voltage twins (R28,
+R29, R31), and the top's tree is balanced to the engine's clock mean as the
+final engine's views measure it. The figures below are R31's.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +13.1 ps (`u_rate/branch_first` to `u_acs/cost_in[50]`); top +28.3 ps | R25 |
-| hold | 0 at every corner | engine +5.1 ps at FF, +16.4 ps at SS; top +5.5 ps at FF, +21.5 ps at SS | R25 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | R25, bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R25, bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.72 ps (`u_acs/activity[28]` to `u_rate/branch_cost[250]`); top +15.0 ps (`u_config.access_address[2]` to `u_config.cfg_rdata[2]`) | R31 |
+| hold | 0 at every corner | engine +4.91 ps at FF, +7.17 ps at SS; top +4.77 ps at FF, +21.4 ps at SS | R31 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R31, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R31, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (41,689 placed) | R25 |
-| shared part size | 16,000 cells planned | 11,227 logic cells (13,949 placed) | R25 |
-| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um) | R25 |
-| utilization | 53% planned for the block | engine 62.3% final; block 59.1% final | R25, `make check-final` |
-| SLVT share | at most 35% of cells | 26.4% (engine), 10.7% (top), final | R25, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R25, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 522.4 ps at SS, skew 124.0 ps, slew 41.2 ps, port skew 53.7 ps | R25 |
-| top clock | the same bars | latency 671.8 ps at SS, skew 79.9 ps, slew 55.9 ps, port skew 27.0 ps | R25 |
-| slew and capacitance | Liberty limits, 320 ps | worst 287.0 ps (engine) and 275.5 ps (top) at SS, none over; every switching port buffered | R25 |
-| power, workload, TT | | engine 15.4 mW (8.4 mW in the ring macros); block 71.8 mW | R25 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.06% with each engine loaded at its 15.4 mW | R25, R14 |
-| DRC, LVS | clean | clean at both levels | R25 |
-| routing | no router marker | 0 at both levels | R25 |
-| flat timing, both modes | 0 at SS and FF | setup +13.08 ps at SS (the engine's own path); hold +16.37 ps at SS, +5.05 ps at FF | R25, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass | R25, `make scan-sim` |
-| idle power | at most 15% of full load | 9.87% of standard-cell power, 11.82% of all power | R25, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.34% of standard-cell power, 32.82% of all power | R25, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R25 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R25 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 and 19 of 20 | R25 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (42,261 placed) | R31 |
+| shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R31 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R31 |
+| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R31, `make check-final` |
+| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R31, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R31, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 508.0 ps at SS, skew 104.3 ps, slew 54.2 ps, port skew 54.3 ps | R31 |
+| top clock | the same bars | latency 658.8 ps at SS, skew 80.7 ps, slew 43.9 ps, port skew 13.1 ps | R31 |
+| slew and capacitance | Liberty limits, 320 ps | worst 287.5 ps (engine) and 295.7 ps (top) at SS, none over; every switching port buffered | R31 |
+| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.95 mW, 10.8% under (release 1.0.1: 43.74 mW) | R31, `make power-ratios` |
+| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine its own run's 14.65 mW; 81.38 mW from the block's gate-level activity | R31 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at its 14.65 mW | R31 |
+| DRC, LVS | clean | clean at both levels | R31 |
+| routing | no router marker | 0 at both levels | R31 |
+| flat timing, both modes | 0 at SS and FF | setup +8.72 ps at SS (the engine's own path); hold +10.58 ps at SS, +4.77 ps at FF | R31, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R31, `make scan-sim` |
+| idle power | at most 15% of full load | 9.55% of standard-cell power, 11.78% of all power | R31, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.02% of standard-cell power, 32.81% of all power | R31, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R31 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R31 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R31 |
 
 ## Closed and open
 
@@ -101,13 +106,15 @@ report (`doc/power.rst`), `make views` with its check, the chip integration
 notes (Chip integration), timing models that carry the derate, the bounds of
 the configuration ports and the engines' own netlists, held to the netlist's
 timing at every port (R24, R25), stage manifests that read alike in any
-checkout, and CI.
+checkout, CI, and release 1.1's power target on R31's signed-off build
+(R26 to R31): the chains stitched after placement, the engine's new tree,
+the timing ECO's slew give-back, the hold-buffer step and the power ECO.
 
 Open:
 
 - The top's release bar on mutants: 23 of 30 on the main bench against 26,
-  tried three ways (R17, R22, R23), and the same seven survivors in R25's
-  release run. The survivors change no output at the ports (R22). Patience
+  tried three ways (R17, R22, R23), and the same seven survivors in the
+  release runs of R25 and R31. The survivors change no output at the ports (R22). Patience
   3, 12 and 48 gave the same verdicts, since every survivor's proof runs
   under a fixed 20-second CPU limit whatever the setting, and assertions in
   the RTL never reach the mutant runs, whose read drops them (R23).
@@ -116,7 +123,7 @@ Open:
   fix. The top's model corrects each output net's own RC delay to first order
   (Chip integration, Views), and the engine's model does not.
 - The top's clock skew moves between builds with the same scripts (55.7 ps in
-  R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25). The engine abstract
+  R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25, 80.7 ps in R31). The engine abstract
   moves the tree stage's own skew by about 10 ps, and no single step was found
   (R24).
 - The router's standalone checker reads 66 markers along the engines' east
@@ -130,20 +137,22 @@ Open:
   macros shortened its scan hops but cost 35 ps at placement and overflowed
   global route (R16). With the chains stitched after the final global
   placement it moved further west (R26), so the chains were not what held it.
-- The engine's clock latency comes from three gated trees in a row, and is
-  not changed (R19). Folding the root gate's enable into the unit gates would
-  remove one tree, but it changes the gating levels of the specification and
-  needs a design review first. It is not started.
-- Release 1.1's power recovery: the engine built again with the timing
-  ECO's slew give-back, the top on it, the power runs against the target,
-  both levels' sign-off and release runs, and `doc/power.rst` with its
-  before-and-after tables, all from a clean clone. R29's engine failed
-  sign-off on slew at two pins; R30's top reached GDS with no sign-off run,
-  and its clock ECO read 61.6 ps of clock slew at TT at a dummy load's input
-  (the bar is 60 ps). `runs/signoff.csv` still holds R25's
-  figures, which the new power figures will leave by more than 2%, so the
-  first whole sign-off runs on the new build must be `--record` runs. Size
-  recovery after routing (which moves cells) is not done.
+- The engine's clock latency comes from three gated trees in a row (R19;
+  508.0 ps at SS in R31). Folding the root gate's enable into the unit gates
+  would remove one tree, but it changes the gating levels of the
+  specification and needs a design review first. Release 1.1 met its power
+  target without it, and it is not started. Size recovery after routing
+  (which moves cells) is not done either.
+- Release 1.1 is not named until its build from a clean clone (`make
+  signoff` on a clean clone of `91fd5b9`) has passed, with both levels'
+  release runs. That build takes about six hours on 8 to 14 threads, mostly
+  in the engine's detailed route (about 2.5 hours) and the two ECO routes of
+  each level (clock ECO, hold buffers), since the detailed router passes over
+  the whole block in every ECO pass however few nets changed (40 to 45
+  minutes for each ECO route on the engine, R29, R31).
+- The clock ECO of the top reads 61.2 ps of slew at TT at the input of one
+  dummy load (`clkload20/A`), over the 60 ps bar; sign-off's clock check
+  reads the clock slew at the registers, 43.9 ps (R31).
 
 ## Tools
 
