@@ -150,6 +150,8 @@ Open:
   each level (clock ECO, hold buffers), since the detailed router passes over
   the whole block in every ECO pass however few nets changed (40 to 45
   minutes for each ECO route on the engine, R29, R31).
+  The chip integration notes still give R21's figures (Chip integration),
+  to be brought to the release build's.
 - The clock ECO of the top reads 61.2 ps of slew at TT at the input of one
   dummy load (`clkload20/A`), over the 60 ps bar; sign-off's clock check
   reads the clock slew at the registers, 43.9 ps (R31).
