@@ -3,14 +3,15 @@
 # The tree stage splits them already (leaf_split.tcl). Whatever the repairs and
 # legalization after it stretched again is split here, and so is a leaf with a
 # long wire from its driver (leaf_wire.tcl), with only the new and moved cells
-# placed and only the touched nets routed again. With nothing to split, the
-# database passes through unchanged.
+# placed and only the touched nets routed again (eco_route.tcl). With nothing
+# to split, the database passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] leaf_split.tcl]
 source [file join [file dirname [info script]] leaf_wire.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 read_db $::env(DQ_ECO_INPUT)
 set block [ord::get_db_block]
@@ -140,7 +141,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# route the touched nets again
+# route the touched nets again, with the tree's rule off the others (eco_route.tcl)
 foreach net $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
@@ -148,7 +149,10 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+set cleared [dq_eco_rules_off $block $touched]
+puts "eco: non-default rule taken off [llength $cleared] nets that are not routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+dq_eco_rules_on $cleared
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 if { ![design_is_routed] } {

@@ -3,7 +3,8 @@
 # The timing ECO lists the hold misses under ECO_HOLD_MARGIN that no slower
 # twin could lift (flow/eco_timing.tcl). Each gets one buffer of the slowest
 # flavour ahead of its endpoint pin, placed at the endpoint's cell with only the
-# new cells legalized, and only the two nets of each buffer routed again. The
+# new cells legalized, and only the two nets of each buffer routed again, with
+# the tree's non-default rule off the other nets (flow/eco_route.tcl). The
 # database is then extracted, and the worst slacks at both corners are printed
 # with every listed endpoint's hold slack. With nothing listed, the database and
 # the extraction pass through unchanged.
@@ -11,6 +12,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_route.tcl]
 
 set ends {}
 set listing [open $::env(DQ_ECO_HOLD)]
@@ -107,7 +109,10 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+set cleared [dq_eco_rules_off $block $touched]
+puts "eco hold: non-default rule taken off [llength $cleared] nets that are not routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_hold_drc.rpt -verbose 1
+dq_eco_rules_on $cleared
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 if { ![design_is_routed] } {

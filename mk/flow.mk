@@ -278,7 +278,7 @@ $(2)/routed.odb: $(2)/stamps/route
 
 # The clock ECO reads the routed database.
 $(2)/stamps/eco: $(2)/routed.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl flow/leaf_wire.tcl) CORNERS=typical
+	@$$(call stamp_late,$(1),$(4),eco,$(2)/stamps/route flow/eco.tcl flow/leaf_split.tcl flow/leaf_wire.tcl flow/eco_route.tcl) CORNERS=typical
 
 $(2)/eco.odb: $(2)/stamps/eco
 	rm -f $$@
@@ -289,7 +289,7 @@ $(2)/eco.odb: $(2)/stamps/eco
 # extraction, then a buffer for each hold miss that no twin lifted, with its
 # two nets routed again and the database extracted anew.
 $(2)/stamps/eco_timing: $(2)/eco.odb FORCE
-	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_twins.tcl flow/eco_apply.py flow/eco_hold.tcl)
+	@$$(call stamp_late,$(1),$(4),eco_timing,$(2)/stamps/eco flow/eco_timing.tcl flow/eco_twins.tcl flow/eco_apply.py flow/eco_hold.tcl flow/eco_route.tcl)
 
 $(2)/timed.odb: $(2)/stamps/eco_timing
 	rm -f $$@ $(2)/timed.swaps $(2)/timed.hold $(2)/timed.swapped.odb $(2)/timed.tmp.odb $(3)/timed.spef
