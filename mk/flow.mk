@@ -19,15 +19,23 @@ ENGINE_RESULTS := $(ENGINE_DIR)/results/asap7/dq_engine/base
 TOP_RESULTS := $(TOP_DIR)/results/asap7/dq_quant/base
 VIEWS_PLACED := $(ENGINE_DIR)/views-placed
 VIEWS_FINAL := $(ENGINE_DIR)/views
-# The top's tree may be built early on views of the globally routed engine
-# (TOP_VIEWS=$(ENGINE_DIR)/views-grt). Sign-off reads the final views whatever.
-TOP_VIEWS ?= $(VIEWS_FINAL)
+# The final engine's views as committed. The top is built on them, so that its
+# build runs beside the engine's and need not wait for it. A build of the engine
+# writes its own in $(VIEWS_FINAL), and check-engine-views fails unless they
+# equal the committed ones byte for byte; engine-views-commit copies them over.
+ENGINE_VIEWS_COMMITTED := views/dq_engine
+ENGINE_VIEW_FILES := dq_engine.lef dq_engine_slow.lib dq_engine_typical.lib dq_engine_fast.lib \
+	dq_engine_slow.mean dq_engine_fast.mean
+# The top's tree may be built on other views, such as those of the globally
+# routed engine (TOP_VIEWS=$(ENGINE_DIR)/views-grt) or of the engine just built
+# (TOP_VIEWS=$(VIEWS_FINAL)). Sign-off reads the built final views whatever.
+TOP_VIEWS ?= $(ENGINE_VIEWS_COMMITTED)
 # The top reads the final engine's abstract from its floorplan on, since that
 # abstract leaves the band outside the engine's core free on the layers above
 # its pins but for the engine's own shapes there (flow/abstract_lef.tcl). CI,
 # which does not route the engine, places the top on the placed engine's
 # abstract, which obstructs every layer up to the die edge.
-TOP_ENGINE_LEF ?= $(VIEWS_FINAL)/dq_engine.lef
+TOP_ENGINE_LEF ?= $(TOP_VIEWS)/dq_engine.lef
 
 CELL_LEFS := $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
@@ -141,9 +149,29 @@ $(eval $(call engine_views,$(VIEWS_PLACED),$(ENGINE_DIR)/placed.odb,placed))
 $(eval $(call engine_views,$(VIEWS_FINAL),$(ENGINE_DIR)/final.odb,final))
 $(eval $(call engine_views,$(ENGINE_DIR)/views-grt,$(ENGINE_DIR)/grt.odb,grt))
 
-.PHONY: views-engine-placed
+.PHONY: views-engine-placed check-engine-views check-engine-views-broken engine-views-commit
 views-engine-placed: $(VIEWS_PLACED)/dq_engine.lef ## abstract LEF and Liberty per corner of the placed engine
 views-engine: $(VIEWS_FINAL)/dq_engine.lef ## abstract LEF and Liberty per corner of the final engine
+
+VIEWS_MATCH = $(PYTHON) flow/views_match.py
+
+check-engine-views: $(VIEWS_FINAL)/dq_engine.lef ## the final engine's views as built must equal those that the top is built on
+	$(VIEWS_MATCH) $(VIEWS_FINAL) $(ENGINE_VIEWS_COMMITTED) $(ENGINE_VIEW_FILES)
+
+# The broken copy changes one figure of the slow model.
+check-engine-views-broken: $(VIEWS_FINAL)/dq_engine.lef ## the views check must fail on a committed copy with one changed figure
+	rm -rf $(BUILD)/engine-views-broken
+	cp -r $(ENGINE_VIEWS_COMMITTED) $(BUILD)/engine-views-broken
+	sed -i '0,/values("/s/values("\([0-9]\)/values("9\1/' $(BUILD)/engine-views-broken/dq_engine_slow.lib
+	@if cmp -s $(ENGINE_VIEWS_COMMITTED)/dq_engine_slow.lib $(BUILD)/engine-views-broken/dq_engine_slow.lib; then \
+	  echo "check-engine-views-broken: the copy was not changed"; exit 1; fi
+	@$(VIEWS_MATCH) $(VIEWS_FINAL) $(BUILD)/engine-views-broken $(ENGINE_VIEW_FILES); \
+	status=$$?; \
+	if [ $$status -eq 1 ]; then echo "check-engine-views-broken: the check failed, as it must"; \
+	else echo "check-engine-views-broken: expected a failure, got exit $$status"; exit 1; fi
+
+engine-views-commit: $(VIEWS_FINAL)/dq_engine.lef ## copy the final engine's views as built to the committed ones, then build the top on them
+	$(VIEWS_MATCH) $(VIEWS_FINAL) $(ENGINE_VIEWS_COMMITTED) $(ENGINE_VIEW_FILES) --commit
 
 # ---------------------------------------------------------------- dq_quant
 

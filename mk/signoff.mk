@@ -26,15 +26,20 @@ early-top: $(VIEWS_PLACED)/dq_engine.lef ## constraints of the synthesized dq_qu
 	$(SIGNOFF) run signoff/dq_quant.toml --early $(BUILD)/dq_quant/synth.v -j $(SIGNOFF_JOBS) \
 		-D engine_views=$(VIEWS_PLACED)
 
-.PHONY: signoff signoff-engine signoff-top signoff-project signoff-validate
-# The engine's sign-off run and the top's build from its clock tree on both wait
-# only for the engine's GDS and views, so they run side by side.
-signoff: ## both levels to GDS, the whole sign-off of each, then the project's own checks
+.PHONY: signoff signoff-engine signoff-top signoff-project signoff-validate release release-engine release-top
+# The top is built on the committed engine views, so the two levels build side by
+# side, and the top waits for the engine only at its last stage, for the GDS.
+# Once the engine's views as built are found equal to the committed ones, both
+# sign-off runs and the power runs go side by side, with both release runs too
+# when RELEASE=1, and then the rest of the project's checks.
+RELEASE ?=
+signoff: ## both levels to GDS, the whole sign-off of each, then the project's own checks (RELEASE=1: the release runs too)
 	@failed=""; \
-	$(MAKE) --no-print-directory -j2 -k signoff-engine final-top || failed="$$failed signoff-engine/final-top"; \
-	for step in signoff-top signoff-project; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	$(MAKE) --no-print-directory -j2 -k views-engine final-top || failed="$$failed views-engine/final-top"; \
+	$(MAKE) --no-print-directory check-engine-views || failed="$$failed check-engine-views"; \
+	$(MAKE) --no-print-directory -j4 -k signoff-engine signoff-top power-ratios $(if $(RELEASE),release-engine release-top) \
+	  || failed="$$failed signoff-engine/signoff-top/power-ratios$(if $(RELEASE),/release-engine/release-top)"; \
+	$(MAKE) --no-print-directory signoff-project || failed="$$failed signoff-project"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 PROJECT_CHECKS := check-final flat-timing scan-sim power-ratios xcheck-final
@@ -52,6 +57,16 @@ signoff-engine: $(ENGINE_DIR)/final.gds ## whole sign-off run of dq_engine, buil
 
 signoff-top: $(TOP_DIR)/final.gds ## whole sign-off run of dq_quant, built to GDS first
 	$(SIGNOFF) run signoff/dq_quant.toml -j $(SIGNOFF_JOBS)
+
+# The release runs keep folders of their own, so that they stand beside the
+# plain runs, whose folders flat timing reads.
+release: release-engine release-top ## the release runs of both levels
+
+release-engine: $(ENGINE_DIR)/final.gds ## release run of dq_engine, in build/signoff/dq_engine.release
+	$(SIGNOFF) run signoff/dq_engine.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dq_engine.release
+
+release-top: $(TOP_DIR)/final.gds ## release run of dq_quant, in build/signoff/dq_quant.release
+	$(SIGNOFF) run signoff/dq_quant.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dq_quant.release
 
 signoff-validate: ## read both sign-off configurations
 	$(SIGNOFF) validate signoff/dq_engine.toml
