@@ -8,7 +8,7 @@ something has a record in this folder.
 ``signoff.csv`` holds the main figures of the recorded sign-off runs, against
 which every later run is compared within 2%. It is written by
 ``signoff run --record`` and never by hand. Both levels' rows come from the
-passing ``--record`` runs of R31.
+passing ``--record`` runs of R32.
 
 .. list-table::
    :header-rows: 1
@@ -442,3 +442,25 @@ passing ``--record`` runs of R31.
      - 0
      - 1,760 (top's own cells)
      - r31_power_build.rst
+   * - R32
+     - dq_engine
+     - 346f86e in a clean clone through detailed route (the passes of R29), then ac77c35 from the clock ECO on, in the working copy's build folder
+     - GDS; ECO routes of 5.6 and 3.7 minutes; SIGNOFF PASS with ``--record`` and ``--release``
+     - +8.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,662 (cells)
+     - r32_fast_eco_routes.rst
+   * - R32
+     - dq_quant
+     - 1c178b2 on R32's committed engine views, from the floorplan on, in the working copy's build folder
+     - GDS in 45 minutes; SIGNOFF PASS with ``--record``, FAIL with ``--release`` on the mutants alone; project checks pass; block cells 38.964 mW at full load, 10.8% under R21
+     - +15.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,760 (top's own cells)
+     - r32_fast_eco_routes.rst

@@ -12,13 +12,13 @@ dq_engine,core_area_um2,9889.44
 dq_engine,die_area_um2,10189.7
 dq_engine,excepted_endpoints,0
 dq_engine,exceptions,2
-dq_engine,hold_slack_ns,0.004906
+dq_engine,hold_slack_ns,0.005016
 dq_engine,period_ns,1.176
-dq_engine,power_mw,14.6508
-dq_engine,setup_slack_ns,0.00872
+dq_engine,power_mw,14.653
+dq_engine,setup_slack_ns,0.008459
 dq_engine,synth_cells,33968
 dq_engine,timed_endpoints,19406
-dq_engine,wire_length_um,215034
+dq_engine,wire_length_um,215001
 dq_quant,bench_busy_end_ns,5316.11
 dq_quant,bench_busy_start_ns,2672.46
 dq_quant,bench_idle_end_ns,6475.72
@@ -32,12 +32,12 @@ dq_quant,core_area_um2,47178.5
 dq_quant,die_area_um2,49123.2
 dq_quant,excepted_endpoints,240
 dq_quant,exceptions,12
-dq_quant,hold_slack_ns,0.004766
+dq_quant,hold_slack_ns,0.005083
 dq_quant,latency_spread,0
 dq_quant,max_delays_ns,4.852
 dq_quant,period_ns,1.176
-dq_quant,power_mw,68.6343
-dq_quant,setup_slack_ns,0.01504
+dq_quant,power_mw,68.634
+dq_quant,setup_slack_ns,0.015421
 dq_quant,synth_cells,12481
 dq_quant,timed_endpoints,8156
-dq_quant,wire_length_um,147852
+dq_quant,wire_length_um,147785

@@ -21,72 +21,86 @@ built from a clean clone (run R25), and both levels are signed off there.
 Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
 Release 1.1, standard-cell power recovery at the same clock, die and
-function, is signed off on the build of run R31 and waits for its build from
+function, is signed off on the build of run R32 and waits for its build from
 a clean clone; the top's release run carries release 1.0.1's open bar on
-mutants. R31 built the engine (from its timing ECO on, on R29's
-clock-tree and routing stages) and the top (from its clock tree on) in the
-working copy's build folder, with the flow of commit `91fd5b9`; the RTL is
-still that of release 1.0.1. On R31's databases:
+mutants. R32 is the flow of commit `1c178b2`: the engine's stages through
+detailed route from a clean clone of `346f86e` (whose flow is the same up to
+there), then its ECOs, fill and views, and the whole top, in the working
+copy's build folder; the RTL is still that of release 1.0.1. On R32's
+databases:
 
-- `signoff run --record` gives SIGNOFF PASS on the engine (27 checks) and on
-  the top (29 checks), and `runs/signoff.csv` holds their figures.
+- `signoff run --record` gives SIGNOFF PASS on the engine (27 checks) and
+  on the top (29 checks), and `runs/signoff.csv` holds their figures.
 - `signoff run --release` gives SIGNOFF PASS on the engine (28 checks).
   On the top it fails on the mutants alone, as release 1.0.1's did: a
   release counts the main bench without the clock-gate rules, which catches
   23 of 30 against 26, with the same survivors as R22's (29 other checks
   pass). That bar stays open.
-- The project's own checks pass (`make signoff-project`: floorplan rules,
-  SLVT share, gated flops, flat timing in both modes, scan shift through
-  every chain, power ratios, the four-state run). Flat timing failed as first
-  run only because it reads sign-off's default folders, which these runs did
-  not use; run again on their parasitics it passed (R31).
+- The project's own checks pass: floorplan rules, SLVT share and gated
+  flops (`make check-final`), flat timing in both modes (`make flat-timing`
+  on the parasitics of these sign-off runs), scan shift through every chain
+  (`make scan-sim`), the power ratios and the four-state run (`make
+  xcheck-final`).
 - Standard-cell power at full load, from gate-level activity of the workload
-  at TT (`make power-ratios`), is 38.95 mW. That is 10.8% under R21's
+  at TT (`make power-ratios`), is 38.96 mW. That is 10.8% under R21's
   43.69 mW, against the target of at least 10%, and 10.9% under release
   1.0.1's 43.74 mW. `doc/power.rst` gives it by level and group, before and
   after.
 
-A build from a clean clone of commit `91fd5b9` (`make signoff` on 8
-threads) had reached the engine's detailed route when this state was
-committed, and did not finish, so release 1.1 is not yet named. The changes from release 1.0.1 are in the flow only: the engine's
+R32 also made the clean build short enough for a session. Each ECO route on
+the engine took 40 to 45 minutes, since the detailed router checked the
+clock tree's double-spacing rule again on the wires it read back and mended
+the 635 violations that this gave (with no edit at all) only in passes over
+the whole block. With the rule taken off the nets that an ECO does not route
+again, the engine's ECO routes took 5.6 and 3.7 minutes, and the engine went
+from its routed database to its final views in 23 minutes. The top is now
+built on the final engine's views as committed in `views/dq_engine`, so
+`make signoff` builds the two levels side by side, and a build of the engine
+must write the same views byte for byte (`make check-engine-views`). The top
+took 45 minutes from its floorplan to GDS. No clean clone of this flow has
+been built yet, so release 1.1 is not yet named.
+
+The changes from release 1.0.1 are in the flow only: the engine's
 scan chains are stitched after its final global placement (R26), its tree
 is built without dummy loads and with larger leaf clusters (R27), each
 level's ECOs end with a timing ECO that gives hold swaps back where they
 break the slew limit, a hold-buffer step and a power ECO that gives data
 cells with setup slack to spare their slower threshold-voltage twins (R28,
-R29, R31), and the top's tree is balanced to the engine's clock mean as the
-final engine's views measure it. The figures below are R31's.
+R29, R31), the top's tree is balanced to the engine's clock mean as the
+final engine's views measure it, and the ECO routes leave the tree's rule
+off the nets that they do not route again (R32). The figures below are
+R32's.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.72 ps (`u_acs/activity[28]` to `u_rate/branch_cost[250]`); top +15.0 ps (`u_config.access_address[2]` to `u_config.cfg_rdata[2]`) | R31 |
-| hold | 0 at every corner | engine +4.91 ps at FF, +7.17 ps at SS; top +4.77 ps at FF, +21.4 ps at SS | R31 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | R31, bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R31, bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.46 ps; top +15.4 ps | R32 |
+| hold | 0 at every corner | engine +5.02 ps at FF, +7.07 ps at SS; top +5.08 ps at FF, +19.3 ps at SS | R32 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R32, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R32, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (42,261 placed) | R31 |
-| shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R31 |
-| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R31 |
-| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R31, `make check-final` |
-| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R31, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R31, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 508.0 ps at SS, skew 104.3 ps, slew 54.2 ps, port skew 54.3 ps | R31 |
-| top clock | the same bars | latency 658.8 ps at SS, skew 80.7 ps, slew 43.9 ps, port skew 13.1 ps | R31 |
-| slew and capacitance | Liberty limits, 320 ps | worst 287.5 ps (engine) and 295.7 ps (top) at SS, none over; every switching port buffered | R31 |
-| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.95 mW, 10.8% under (release 1.0.1: 43.74 mW) | R31, `make power-ratios` |
-| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine its own run's 14.65 mW; 81.38 mW from the block's gate-level activity | R31 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at its 14.65 mW | R31 |
-| DRC, LVS | clean | clean at both levels | R31 |
-| routing | no router marker | 0 at both levels | R31 |
-| flat timing, both modes | 0 at SS and FF | setup +8.72 ps at SS (the engine's own path); hold +10.58 ps at SS, +4.77 ps at FF | R31, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass | R31, `make scan-sim` |
-| idle power | at most 15% of full load | 9.55% of standard-cell power, 11.78% of all power | R31, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.02% of standard-cell power, 32.81% of all power | R31, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R31 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R31 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R31 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (42,261 placed) | R32 |
+| shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R32 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R32 |
+| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R32, `make check-final` |
+| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R32, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R32, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 509.3 ps at SS, skew 105.3 ps, slew 54.2 ps, port skew 55.0 ps | R32 |
+| top clock | the same bars | latency 658.4 ps at SS, skew 79.9 ps, slew 44.0 ps, port skew 13.4 ps | R32 |
+| slew and capacitance | Liberty limits, 320 ps | worst 282.8 ps (engine) and 292.7 ps (top) at SS, none over; every switching port buffered | R32 |
+| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.96 mW, 10.8% under (release 1.0.1: 43.74 mW) | R32, `make power-ratios` |
+| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine 14.65 mW; 81.39 mW from the block's gate-level activity | R32 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at its 14.65 mW | R32 |
+| DRC, LVS | clean | clean at both levels | R32 |
+| routing | no router marker | 0 at both levels | R32 |
+| flat timing, both modes | 0 at SS and FF | setup +8.46 ps at SS (the engine's own path); hold +10.56 ps at SS, +5.02 ps at FF | R32, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R32, `make scan-sim` |
+| idle power | at most 15% of full load | 9.56% of standard-cell power, 11.78% of all power | R32, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.03% of standard-cell power, 32.81% of all power | R32, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R32 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R32 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R32 |
 
 ## Closed and open
 
@@ -108,13 +122,15 @@ the configuration ports and the engines' own netlists, held to the netlist's
 timing at every port (R24, R25), stage manifests that read alike in any
 checkout, CI, and release 1.1's power target on R31's signed-off build
 (R26 to R31): the chains stitched after placement, the engine's new tree,
-the timing ECO's slew give-back, the hold-buffer step and the power ECO.
+the timing ECO's slew give-back, the hold-buffer step and the power ECO,
+and ECO routes of minutes with the top built beside the engine on its
+committed views (R32).
 
 Open:
 
 - The top's release bar on mutants: 23 of 30 on the main bench against 26,
   tried three ways (R17, R22, R23), and the same seven survivors in the
-  release runs of R25 and R31. The survivors change no output at the ports (R22). Patience
+  release runs of R25, R31 and R32. The survivors change no output at the ports (R22). Patience
   3, 12 and 48 gave the same verdicts, since every survivor's proof runs
   under a fixed 20-second CPU limit whatever the setting, and assertions in
   the RTL never reach the mutant runs, whose read drops them (R23).
@@ -143,18 +159,24 @@ Open:
   specification and needs a design review first. Release 1.1 met its power
   target without it, and it is not started. Size recovery after routing
   (which moves cells) is not done either.
-- Release 1.1 is not named until its build from a clean clone (`make
-  signoff` on a clean clone of `91fd5b9`) has passed, with both levels'
-  release runs. That build takes about six hours on 8 to 14 threads, mostly
-  in the engine's detailed route (about 2.5 hours) and the two ECO routes of
-  each level (clock ECO, hold buffers), since the detailed router passes over
-  the whole block in every ECO pass however few nets changed (40 to 45
-  minutes for each ECO route on the engine, R29, R31).
-  The chip integration notes still give R21's figures (Chip integration),
+- Release 1.1 is not named until `make signoff RELEASE=1` has passed on a
+  clean clone of one commit, with both levels' release runs. A clean clone of
+  `346f86e` reproduced R31's engine through its detailed route (the same
+  violations in every pass) and was stopped in its clock ECO, once the ECO
+  routes' cause was found (R32). With R32's times on 14 threads (the engine
+  13 minutes to its tree, 14 in global route, 65 in detailed route and 23
+  from there to its views; the top 45 minutes beside it; the sign-off runs
+  side by side, about half an hour), a clean build of the current flow should
+  take about three hours. It has not been run.
+- The chip integration notes still give R21's figures (Chip integration),
   to be brought to the release build's.
+- The engine's detailed route spends its last pass, 15.9 minutes, on 13
+  violations: a spot near (49.6, 29.2) um and three 3 nm shorts on M3 at x =
+  49.59, 65.79 and 87.39 um, 21.6 um apart (R32). Their cause was not looked
+  into.
 - The clock ECO of the top reads 61.2 ps of slew at TT at the input of one
   dummy load (`clkload20/A`), over the 60 ps bar; sign-off's clock check
-  reads the clock slew at the registers, 43.9 ps (R31).
+  reads the clock slew at the registers, 44.0 ps (R32).
 
 ## Tools
 
@@ -224,8 +246,18 @@ places exactly as CI does. With `THREADS=12 SIGNOFF_JOBS=4` (R21) the engine
 took 2 hours 24 minutes to GDS and the top 1 hour 17 minutes after it, beside
 the engine's sign-off run. The top's sign-off run then took 40 minutes on
 `SIGNOFF_JOBS=8`, most of it in DRC and mutants, and the project's checks
-37 minutes. The top's floorplan waits for the final engine, because it reads
-the final engine's abstract. The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
+37 minutes. Those times were before R32: the top is now built on the final
+engine's views as committed in `views/dq_engine` (`make engine-views-commit`
+writes them, with a manifest of their hashes), so `make signoff` builds the two
+levels side by side and the top waits for the engine only for its GDS, at its
+last stage. `make check-engine-views` then fails unless the views that the
+engine's build wrote equal the committed ones byte for byte, and `make
+check-engine-views-broken` must fail on a copy with one changed figure. Both
+sign-off runs and the power runs then go side by side, with both release runs
+in folders of their own (`make release`) when `RELEASE=1` is given, and then
+the project's other checks. Both ECO routes take the clock tree's
+non-default rule off the nets that they do not route again, which brought
+each ECO route on the engine from 40 to 45 minutes to under 6 (R32). The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
 twins on the routed database after the clock ECO. The power ECO (`make
 eco-power-engine`, R28) then gives data cells with setup slack to spare their
 slower twins and prints the flavour mix and leakage before and after, and fill
