@@ -494,19 +494,31 @@ Estimates and limits
 Figures
 -------
 
-All from R21 (``make signoff`` on a clean clone of commit ``a57eb03``), the
-last two rows from ``make views`` and ``make check-views`` on R21's databases.
+The R21 column is from ``make signoff`` on a clean clone of commit
+``a57eb03``, its last two rows from ``make views`` and ``make check-views`` on
+R21's databases, and the rest of this page gives R21's figures. The R32 column
+is from the sign-off runs of R32 (commit ``1c178b2``, both levels built in a
+working build folder, not yet from a clean clone), its last rows from ``make
+views`` and ``make check-views`` on R32's databases; the figures above it on
+this page have not yet been brought to R32.
 
-================================================  ===================================
-figure                                            R21
-================================================  ===================================
-die                                               277.344 x 177.12 um
-signal pins, supply pins                          438, 2
-``clk_core`` mean register arrival, SS            647.9 ps
-setup slack, ``func``, SS                         +51.6 ps
-hold slack, ``func``, FF                          +5.1 ps
-static IR drop, engine and top                    0.91%, 1.06%
-power, workload, TT                               71.7 mW
-plain ``sta`` on the views, ``func``, SS          setup +50.78 ps, hold +24.36 ps
-time of ``make views`` and both checks            8 min on 4 threads, beside sign-off
-================================================  ===================================
+================================================  ===================================  ===================================
+figure                                            R21                                  R32
+================================================  ===================================  ===================================
+die                                               277.344 x 177.12 um                  277.344 x 177.12 um
+signal pins, supply pins                          438, 2                               438, 2
+``clk_core`` mean register arrival, SS            647.9 ps                             658.4 ps
+setup slack, ``func``, SS                         +51.6 ps                             +15.4 ps
+hold slack, ``func``, FF                          +5.1 ps                              +5.08 ps
+static IR drop, engine and top                    0.91%, 1.06%                         0.91%, 1.01%
+power, workload, TT                               71.7 mW                              68.6 mW
+plain ``sta`` on the views, ``func``, SS          setup +50.78 ps, hold +24.36 ps      setup +15.42 ps, hold +19.32 ps
+``clk_core`` tree paths of the SS model           118.0 to 812.5 ps (rising edge)      502.3 to 693.8 ps (rising edge)
+``make check-views``                              (row added in R32)                   fails: the engine model's latest
+                                                                                       arrivals of ``scan_out[0]`` to
+                                                                                       ``[2]`` differ from the netlist
+                                                                                       by 10.2 to 32.0 ps at SS and FF,
+                                                                                       against 8 ps; the top's model
+                                                                                       and every other port pass
+time of ``make views`` and both checks            8 min on 4 threads, beside sign-off  about 20 min on 4 threads, beside CI
+================================================  ===================================  ===================================

@@ -236,6 +236,27 @@ target is at least 10%), and within 0.03% of R31's 38.95 mW.
 ``doc/power.rst`` was written again from these runs (``make power-report
 POWER_RUN=R32 POWER_COMMIT=1c178b2``).
 
+Integration views
+-----------------
+
+``make views`` and ``make check-views`` ran on R32's final databases (4
+threads, about 20 minutes beside CI). Plain ``sta`` on the views gave
+sign-off's slack in both modes (``func`` at SS: setup +15.42 ps, hold +19.32
+ps), and the top's models passed at SS and FF. The check failed on the
+engine's models alone, at three ports::
+
+    FAIL  model SS dq_engine     370 port checks within 8 ps of the netlist, earliest outputs within 50 ps
+            scan_out[0] latest: +398.75 ps on the netlist, +416.59 ps on the model
+            scan_out[1] latest: +390.54 ps on the netlist, +422.09 ps on the model
+            scan_out[2] latest: +338.19 ps on the netlist, +348.43 ps on the model
+
+and the same three at FF (19.1, 32.0 and 11.9 ps apart). The engine's model
+leaves out each output net's own RC delay, and since R26 the chains are
+stitched after placement, so a chain's last flop can sit far from its pin.
+The model was not mended in this run; the miss is listed in the README.
+``doc/integration.rst`` has an R32 column in its table of figures, and its
+text still gives R21's.
+
 .. image:: r32_top_routed.png
    :width: 100%
 

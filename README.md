@@ -116,7 +116,7 @@ R25), the top's IR drop with the engines' current (R14), flat timing with the
 top's own port reference (R12), the engine abstract at its pin edges (R20),
 gate-level scan and power checks, the four-state run on the final netlists
 with the scan outputs judged after a flush of the chains (R25), the power
-report (`doc/power.rst`), `make views` with its check, the chip integration
+report (`doc/power.rst`), `make views` with its check (failing on R32, listed below), the chip integration
 notes (Chip integration), timing models that carry the derate, the bounds of
 the configuration ports and the engines' own netlists, held to the netlist's
 timing at every port (R24, R25), stage manifests that read alike in any
@@ -168,8 +168,18 @@ Open:
   from there to its views; the top 45 minutes beside it; the sign-off runs
   side by side, about half an hour), a clean build of the current flow should
   take about three hours. It has not been run.
-- The chip integration notes still give R21's figures (Chip integration),
-  to be brought to the release build's.
+- `make check-views` fails on R32's databases: the engine's Liberty model
+  gives the latest arrivals of `scan_out[0]` to `scan_out[2]` 10.2 to 32.0
+  ps away from the engine netlist at SS and FF, against its 8 ps bar; the
+  top's model and every other port pass, and plain `sta` on the views gives
+  sign-off's slack (R32). The engine's model leaves out each output net's own
+  RC delay (see above), and the chains have been stitched after placement
+  since R26, so a chain's last flop can sit far from its `scan_out` pin. The
+  model was not mended. `make views` and its check are not part of `make
+  signoff`, and R31 did not run them.
+- The chip integration notes give R21's figures in their text; their table of
+  figures has an R32 column (Chip integration, Figures). The text is to be
+  brought to the release build's.
 - The engine's detailed route spends its last pass, 15.9 minutes, on 13
   violations: a spot near (49.6, 29.2) um and three 3 nm shorts on M3 at x =
   49.59, 65.79 and 87.39 um, 21.6 um apart (R32). Their cause was not looked
