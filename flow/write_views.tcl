@@ -75,6 +75,15 @@ if { $::env(DQ_VIEW) == "lef" } {
   }
   exec python3 [file join [file dirname [info script]] model_margins.py] $::env(DQ_VIEW_OUTPUT) $margins >@ stdout
 
+  # write_timing_model evaluates each output's table at the driver and leaves
+  # out the resistance of the net to the port, as on the top's model (Chip
+  # integration, Views). Scan chains stitched after placement end in long nets:
+  # on R32's engine, scan_out[0] to [2] read 10 to 32 ps early at the top's
+  # 10 fF. The extracted nets are known only on the routed engine.
+  if { $source == "final" } {
+    exec python3 [file join [file dirname [info script]] model_wires.py] $::env(DQ_VIEW_OUTPUT) $spef >@ stdout
+  }
+
   # The mean clock latency from the pin to the final engine's registers, which
   # the top's tree is balanced to (DQ_ENGINE_CLOCK_MEAN). It is timed from the
   # pin with the slew that the top's engine branch gives there (18 ps at SS and

@@ -123,7 +123,7 @@ VIEW_CORNERS := lef slow typical fast
 define engine_views
 $(1)/stamp: $(2) FORCE
 	mkdir -p $(1)
-	sha256sum $(2) flow/write_views.tcl flow/abstract_lef.tcl flow/model_checks.tcl flow/model_margins.py $$(wildcard $$(dir $$(ENGINE_SDC))dq_engine_*) > $$@.new
+	sha256sum $(2) flow/write_views.tcl flow/abstract_lef.tcl flow/model_checks.tcl flow/model_margins.py flow/model_wires.py $$(wildcard $$(dir $$(ENGINE_SDC))dq_engine_*) > $$@.new
 	if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # Each Liberty view is written in a session of its own: with several corners
