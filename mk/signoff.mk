@@ -29,16 +29,21 @@ early-top: $(VIEWS_PLACED)/dq_engine.lef ## constraints of the synthesized dq_qu
 .PHONY: signoff signoff-engine signoff-top signoff-project signoff-validate release release-engine release-top
 # The top is built on the committed engine views, so the two levels build side by
 # side, and the top waits for the engine only at its last stage, for the GDS.
-# Once the engine's views as built are found equal to the committed ones, both
-# sign-off runs and the power runs go side by side, with both release runs too
+# Once the engine's views as built are found equal to the committed ones, the
+# engine's sign-off runs go first: the top's check of its levels needs a passing
+# run of the engine on the same GDS, and each run empties its folder as it
+# starts, so a top run beside the engine's found none (the clean build of R33).
+# The top's runs and the power runs then go side by side, with the release runs
 # when RELEASE=1, and then the rest of the project's checks.
 RELEASE ?=
 signoff: ## both levels to GDS, the whole sign-off of each, then the project's own checks (RELEASE=1: the release runs too)
 	@failed=""; \
 	$(MAKE) --no-print-directory -j2 -k views-engine final-top || failed="$$failed views-engine/final-top"; \
 	$(MAKE) --no-print-directory check-engine-views || failed="$$failed check-engine-views"; \
-	$(MAKE) --no-print-directory -j4 -k signoff-engine signoff-top power-ratios $(if $(RELEASE),release-engine release-top) \
-	  || failed="$$failed signoff-engine/signoff-top/power-ratios$(if $(RELEASE),/release-engine/release-top)"; \
+	$(MAKE) --no-print-directory -j2 -k signoff-engine $(if $(RELEASE),release-engine) \
+	  || failed="$$failed signoff-engine$(if $(RELEASE),/release-engine)"; \
+	$(MAKE) --no-print-directory -j3 -k signoff-top power-ratios $(if $(RELEASE),release-top) \
+	  || failed="$$failed signoff-top/power-ratios$(if $(RELEASE),/release-top)"; \
 	$(MAKE) --no-print-directory signoff-project || failed="$$failed signoff-project"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
@@ -60,7 +65,11 @@ signoff-top: $(TOP_DIR)/final.gds ## whole sign-off run of dq_quant, built to GD
 
 # The release runs keep folders of their own, so that they stand beside the
 # plain runs, whose folders flat timing reads.
-release: release-engine release-top ## the release runs of both levels
+release: ## the release runs of both levels, the engine's first (see signoff)
+	@failed=""; \
+	$(MAKE) --no-print-directory release-engine || failed="$$failed release-engine"; \
+	$(MAKE) --no-print-directory release-top || failed="$$failed release-top"; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi
 
 release-engine: $(ENGINE_DIR)/final.gds ## release run of dq_engine, in build/signoff/dq_engine.release
 	$(SIGNOFF) run signoff/dq_engine.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/dq_engine.release
