@@ -12,9 +12,12 @@ software must keep. The arithmetic and the register map stay in the
 Adularia-DQ quantizer specification and the Adularia-DQ interface
 specification.
 
-Every figure here comes from run R21, both levels built from a clean clone
-and signed off, unless a row says otherwise. The figures that move from run to
-run are gathered in one table at the end.
+Every figure here comes from run R34 unless it names another run. R34 is
+commit ``6ec430b`` on the engine of R32, whose models now carry their output
+nets' resistance. The top was rebuilt from its clock tree on those models and
+signed off, both in the working build folder, which gave the figures, and in
+a clean clone's build. The figures that move from run to run are gathered in
+one table at the end.
 
 Outline and pins
 ----------------
@@ -34,7 +37,7 @@ pins                                       edge    layer  place
 ``coef_*`` and ``coef_ready`` of lane k    west    M4     within engine k's stripe
 ``lvl_*`` of lane k                        east    M4     within engine k's stripe, clear of the channel
 ``ctx_*``                                  east    M4     in the 8.64 um channel at mid-height
-                                                          (y = 84.6 to 92.9 um in R21)
+                                                          (y = 84.3 to 92.9 um)
 ``cfg_*``                                  south   M5     east half of the shared column
 ``clk_*``, ``rst_*``, ``scan_*``           south   M5     west half of the shared column
 ``VDD``, ``VSS``                           top     M7     every M7 strap, 0.544 um wide at a 10.8 um
@@ -63,18 +66,19 @@ The requirements allow a 3% static drop inside the block, shared between the
 levels (Floorplan, Power grid).
 
 =========================  ===============================  ==========  ============
-level                      from                             share       R21
+level                      from                             share       R34
 =========================  ===============================  ==========  ============
 ``dq_engine``              its M6 pins down to the cells    1.5%        0.91%
-``dq_quant``               its M7 straps to the engines'    1.5%        1.06%
-                           pins and its own cells                       (7.4 mV)
+``dq_quant``               its M7 straps to the engines'    1.5%        1.01%
+                           pins and its own cells                       (7.0 mV)
 =========================  ===============================  ==========  ============
 
-Both analyses feed the grid at every strap of their top layer, so the drop in
-the chip's own M8 and M9 grid and bumps comes on top of these figures and must
-be budgeted by the chip. The block's power on the sign-off workload at TT is
-71.7 mW, of which 70.5 mW is in the engines and SRAM macros as the top counts
-them.
+The engine's figure is from its own sign-off run of R32, since R34 holds that
+engine. Both analyses feed the grid at every strap of their top layer, so the
+drop in the chip's own M8 and M9 grid and bumps comes on top of these figures
+and must be budgeted by the chip. The block's power on the sign-off workload
+at TT is 68.6 mW, of which 67.4 mW is in the engines and SRAM macros as the
+top counts them.
 
 Clocks and resets
 -----------------
@@ -89,9 +93,9 @@ pin           frequency    note
 ============  ===========  ===================================================
 
 Each clock's tree starts at its pin, which has no port buffer. The block's own
-``clk_core`` tree is deep: its registers see the clock 800.9 ps after the pin
-on average at SS, and the SS timing model gives the tree 118.0 ps to its
-nearest sink and 812.5 ps to its farthest (rising edge). The chip's clock tree
+``clk_core`` tree is deep: its registers see the clock 648.2 ps after the pin
+on average at SS, and the SS timing model gives the tree 496.2 ps to its
+nearest sink and 688.1 ps to its farthest (rising edge). The chip's clock tree
 should treat the pin as a sink with that insertion delay, which the Liberty
 models carry as their clock tree paths.
 
@@ -151,8 +155,8 @@ pins                                dir   clock     ``func``  ``shift``
 ``rst_core_n`` and ``rst_cfg_n`` have no budget, only the 1176 ps bound into
 their synchronizers, and ``scan_en`` is held constant in each mode.
 
-For example, at SS the mean arrival of ``clk_core`` is 800.9 ps after the pin,
-so a ``coef_data`` bit with its full 470 ps budget reaches the pin 1270.9 ps
+For example, at SS the mean arrival of ``clk_core`` is 648.2 ps after the pin,
+so a ``coef_data`` bit with its full 470 ps budget reaches the pin 1118.2 ps
 after the launching edge reaches ``clk_core``, and the block meets setup from
 there. The Liberty models state the same requirement against the
 ``clk_core`` pin directly.
@@ -217,7 +221,7 @@ Scan
 The block has 19 scan chains, each on one clock (Floorplan, Scan).
 
 =========  ===============================  ========  ====================  ==========================
-chains     flops of                         clock     length in R21         pattern at ``scan_out``
+chains     flops of                         clock     length                pattern at ``scan_out``
 =========  ===============================  ========  ====================  ==========================
 0 to 15    engine k holds chains 4k to      clk_core  1,179 on even chains  inverted on the chains of
            4k + 3                                     and 1,180 on odd      1,179 flops
@@ -231,8 +235,9 @@ shifts every chain and also opens every clock gate. Shift mode is timed at
 100 MHz on both clocks, each chain within its own clock. The capture cycle and
 the transitions of ``scan_en`` are not timed in any mode (Timing constraints,
 Exceptions), so the tester must give ``scan_en`` time to settle around capture.
-The reset synchronizers' asynchronous stages are not in any chain. R21's final
-netlists shifted a pattern through all 19 chains in simulation.
+The reset synchronizers' asynchronous stages are not in any chain. The final
+netlists of R34, from the clean clone's build, shifted a pattern through all
+19 chains in simulation (``make scan-sim``).
 
 Views
 -----
@@ -273,8 +278,8 @@ delivered netlists, flat, with the engine's netlist in every copy. The top's
 SPEF is read first and then the engine's at each ``u_engineK`` path, as flat
 timing reads them, and the session stops if a net with a load is left without
 parasitics. The top's constraints do not name the engines' ring macros, so
-that session derates them by 10% as the engine's own constraints do. It takes
-about 8 minutes a corner on 4 threads.
+that session derates them by 10% as the engine's own constraints do. It took
+6 to 8 minutes a corner on 4 threads.
 
 Both sessions read the constraints without ``set_driving_cell``, because
 write_timing_model would count the driving cell's delay into every arc, the
@@ -291,23 +296,29 @@ the engine models carry.
 
 write_timing_model builds each output's table from the driver's own table, so
 the resistance of the net between the driver and the port is left out. With a
-load behind it, that resistance delays the port, and the model of the top
-reads it early. The top's session therefore adds, for every table load, ln 2
-of the Elmore delay of that resistance into the load, with the resistance of
-each output net traced in the top's SPEF. The model gives each output pin its
+load behind it, that resistance delays the port, and the model reads it early.
+The models of both levels therefore add, for every table load, ln 2 of the
+Elmore delay of that resistance into the load. The top traces the resistance
+of each output net in its own SPEF, and since R34 the engine does the same on
+the SPEF extracted in its model session. The model gives each output pin its
 net's own capacitance, which the chip adds to its load, so only the rest of
-the table load is counted behind the resistance. Most output nets are below
-0.45 kOhm, which adds at most 3.1 ps for 10 fF of external load.
-``scan_out[14]`` is the exception, driven by a ``BUFx16f`` through a net of
-10.4 fF and 1.57 kOhm, which adds 10.9 ps for the same load.
+the table load is counted behind the resistance. In the top, every output net
+but ``scan_out[12]`` to ``scan_out[15]`` is below 0.45 kOhm, which adds at
+most 3.0 ps for 10 fF of external load. Those four are driven by ``BUFx16f``
+cells through nets of 0.92 to 1.57 kOhm, and ``scan_out[12]`` (11.2 fF,
+1.57 kOhm) gains 10.9 ps for the same load. The engine's chains are stitched
+after placement, so a chain's last flop can sit far from its ``scan_out`` pin.
+The engine's ``scan_out[1]`` (34.2 fF, 4.5 kOhm) gains 31.2 ps at 10 fF. On R32,
+whose engine models lacked this step, the engine's ``scan_out[0]`` to
+``scan_out[2]`` read 10 to 32 ps early against its netlist.
 
 write_timing_model ignores the session's derates, so on its own it would time
 each input's setup and hold checks without the 5% on-chip variation of the
 inner clock and data paths. The session therefore times every input with and
 without the derates, each input delay counted from its clock's own edge, and
 adds the slack that the derates cost to that input's setup and hold arcs.
-In the engine the setup margins run from 26 to 49 ps at SS, the largest on
-``coef_last``, and the hold margins up to 39 ps. The clock-to-output arcs are written
+In the engine the setup margins run from 27 to 43 ps at SS, the largest on
+``coef_last``, and the hold margins from 28 to 43 ps. The clock-to-output arcs are written
 without derates, because the level that reads the model derates them as cell
 delays. The engine's models for the top are made the same way. The LEF is
 write_abstract_lef with every occupied layer obstructed, widened afterwards to
@@ -324,7 +335,7 @@ block, and the constraints bound them with ``set_max_delay
 -ignore_clock_latency`` and no hold check (Timing constraints, Exceptions).
 write_timing_model times such a port as a plain setup check at the clock on
 its far side. The arc then counts the capture tree in the port's favour (about
-645 ps on ``cfg_addr`` at SS), so a chip that bounds the port as the block's SDC
+645 ps on ``cfg_addr`` at SS in R24), so a chip that bounds the port as the block's SDC
 does would see the crossing that much more kindly than the block. The model's
 session therefore times every bounded port under its bound and rewrites its
 arcs in the bound's own terms:
@@ -332,9 +343,9 @@ arcs in the bound's own terms:
 =================  ===========================================================  =================
 bounded port       arc in the model                                             ``cfg_*`` at SS
 =================  ===========================================================  =================
-input              setup, the data path and the capture flop's setup time,      38.3 ps
+input              setup, the data path and the capture flop's setup time,      43.2 ps
                    derated, with no clock latency                               (``cfg_addr[0]``)
-output             clock-to-output, less the launch flop's clock latency        121.4 ps at 1.44 fF
+output             clock-to-output, less the launch flop's clock latency        121.6 ps at 1.44 fF
                                                                                 (``cfg_rdata[1]``)
 =================  ===========================================================  =================
 
@@ -351,28 +362,29 @@ its parasitics, where that procedure has already resolved each budget to
 three corners are loaded in that session, so the pin chosen is the one nearest
 the mean at every corner at once.
 
-=========  ===============================================  ====================================
-clock      reference pin (R21)                              sign-off's own choice at SS
-=========  ===============================================  ====================================
-clk_core   ``u_config.g_lambda[3].value[9]$_DFF_P_/CLK``    ``g_lambda[6].value[13]``
-clk_cfg    ``u_cfg_reset.assert_stage[1]$_DFF_PN0_/CLK``    the same
-=========  ===============================================  ====================================
+=========  ==============================================  ==========================  ==========================  ==========================
+clock      delivered SDC                                   sign-off at SS              sign-off at TT              sign-off at FF
+=========  ==============================================  ==========================  ==========================  ==========================
+clk_core   ``u_context.write_word[37]$_DFF_P_/CLK``        ``g_lambda[46].value[9]``   ``g_lambda[43].value[11]``  ``g_lambda[23].value[10]``
+clk_cfg    ``u_cfg_reset.release_stage[0]$_DFF_P_/CLK``    the same                    the same                    the same
+=========  ==============================================  ==========================  ==========================  ==========================
 
-Sign-off's choice at FF and TT was not read.
+Sign-off's ``clk_core`` pins are registers of ``u_config``, and it chooses
+one for each corner, where the delivered SDC holds one pin for all three.
 
 The same pins serve both modes. They name the top's own registers, so the SDC
 needs the top's netlist and cannot be read against the Liberty model alone. It
-reads in a plain ``sta`` session without that procedure, and on R21's views, with
-the engines as their models, it gives sign-off's slack within 1 ps. A flat
+reads in a plain ``sta`` session without that procedure, and on R34's views, with
+the engines as their models, it gives sign-off's slack within 1.5 ps. A flat
 session with the engine netlists inside was not run on it.
 
 =========  ======  ===============  ===============  ==============  ==============
 mode       corner  setup, ``sta``   setup, sign-off  hold, ``sta``   hold, sign-off
 =========  ======  ===============  ===============  ==============  ==============
-``func``   SS      +50.78 ps        +51.61 ps        +24.36 ps       +24.36 ps
-``func``   FF      +287.64 ps       +287.11 ps       +5.15 ps        +5.15 ps
-``shift``  SS      +990.01 ps       +990.01 ps       +24.36 ps       +24.36 ps
-``shift``  FF      +1,085.51 ps     +1,085.51 ps     +5.15 ps        +5.15 ps
+``func``   SS      +22.61 ps        +22.61 ps        +16.61 ps       +17.13 ps
+``func``   FF      +283.05 ps       +284.46 ps       +5.13 ps        +5.13 ps
+``shift``  SS      +937.46 ps       +937.46 ps       +16.61 ps       +17.13 ps
+``shift``  FF      +1,064.49 ps     +1,064.49 ps     +5.13 ps        +5.13 ps
 =========  ======  ===============  ===============  ==============  ==============
 
 The kit's clock gate passes the clock only under a condition on its enables
@@ -420,10 +432,9 @@ check                     SS          FF          where the difference comes fro
 ========================  ==========  ==========  ===================================================
 input setup and hold,     8 ps        8 ps        the model's check arcs are scalars, taken with an
 and a bound                                       ideal input and clock slew
-latest output arrival     8 ps        8 ps        the model evaluates the driver's table at the
-                                                  external load alone, so an output net's own wire
-                                                  reads early (6.4 ps on the engine's 14 fF
-                                                  ``scan_out[3]`` net at FF)
+latest output arrival     8 ps        8 ps        the model adds an output net's resistance as a
+                                                  single RC into the external load, which reads a
+                                                  little late on a long net
 earliest output arrival   50 ps       25 ps       the model has one arc per output, from its latest
                                                   path
 ========================  ==========  ==========  ===================================================
@@ -433,6 +444,13 @@ earliest and latest paths differ changes earlier than the model says, so the
 chip's hold checks on paths from the block's outputs must keep that margin, or
 be timed on the netlist. The top's own sign-off reads the engines' outputs the
 same way, and flat timing, which uses the engine netlists, covers them.
+
+On R34's views every port of both levels is within these tolerances at SS and
+FF (370 port checks of the engine and 743 of the top at each corner). The
+closest are two ports of the engine. The latest arrival of ``pass_req_buf`` is
+7.65 ps later on the model than on the netlist at SS, and the earliest arrival
+of ``lam_qp[2]`` is 48.01 ps later at SS and 22.32 ps at FF. Every input agrees
+within 0.01 ps, and every bounded port within 1 ps.
 
 On R24's databases both engine models pass. The top's configuration inputs
 failed while their bounds were timed as setup checks at ``clk_core`` (32.5 ps
@@ -465,8 +483,8 @@ Before, the worst port was ``scan_in[11]`` on the inputs and ``scan_out[11]``
 on the latest outputs. On the flat netlist the worst output is
 ``scan_out[14]``, which read 7.91 ps early at SS and 9.88 ps at FF until the
 resistance of its net was added to its table. Every other output's latest
-arrival now agrees within 1.5 ps at both corners, and both levels pass at SS
-and FF.
+arrival then agreed within 1.5 ps at both corners, and both levels passed at
+SS and FF.
 
 Estimates and limits
 --------------------
@@ -480,11 +498,13 @@ Estimates and limits
   cells in the GDS are empty. The chip's GDS, DRC and LVS need the real
   memories.
 * The engine budgets inside the block are estimates, checked by flat timing
-  (Timing constraints, Engine budgets). On R24 flat timing passes in both modes
-  at SS and FF, with +37.9 ps on the lane inputs (``coef_last`` into engine
-  1), and the top's own sign-off reads +39.0 ps on the same path, on the
-  engine models with their margins. On R21's models the top's own timing read
-  the lane inputs about 50 ps more kindly than flat timing.
+  (Timing constraints, Engine budgets). On R34, from the clean clone's
+  build, flat timing passes in both modes at SS and FF, with +49.1 ps on the
+  lane inputs at SS (``coef_first`` into engine 1). On R24 it read +37.9 ps
+  there (``coef_last`` into engine 1), and the top's own sign-off read
+  +39.0 ps on the same path, on the engine models with their margins. On
+  R21's models the top's own timing read the lane inputs about 50 ps more
+  kindly than flat timing.
 * The timing models list ``VDD`` and ``VSS`` as plain input pins, as
   write_timing_model writes them. They carry no arc and may be left
   unconnected in the chip's netlist.
@@ -495,30 +515,31 @@ Figures
 -------
 
 The R21 column is from ``make signoff`` on a clean clone of commit
-``a57eb03``, its last two rows from ``make views`` and ``make check-views`` on
-R21's databases, and the rest of this page gives R21's figures. The R32 column
-is from the sign-off runs of R32 (commit ``1c178b2``, both levels built in a
-working build folder, not yet from a clean clone), its last rows from ``make
-views`` and ``make check-views`` on R32's databases; the figures above it on
-this page have not yet been brought to R32.
+``a57eb03``, and its last rows from ``make views`` and ``make check-views`` on
+R21's databases. The R34 column is from the sign-off runs of R34 at commit
+``6ec430b``, in which the top was rebuilt in the working build folder from its
+clock tree on, on the engine models that carry their output nets' resistance.
+The same top was rebuilt in the same way from a clean clone's build, also as
+R34. The engine's IR drop is from its own sign-off run of R32, whose engine R34
+holds. The last four rows of that column are from ``make views`` and ``make
+check-views`` on R34's databases, and ``make check-views-broken`` was not run
+on them.
 
 ================================================  ===================================  ===================================
-figure                                            R21                                  R32
+figure                                            R21                                  R34
 ================================================  ===================================  ===================================
 die                                               277.344 x 177.12 um                  277.344 x 177.12 um
 signal pins, supply pins                          438, 2                               438, 2
-``clk_core`` mean register arrival, SS            647.9 ps                             658.4 ps
-setup slack, ``func``, SS                         +51.6 ps                             +15.4 ps
-hold slack, ``func``, FF                          +5.1 ps                              +5.08 ps
+``clk_core`` mean register arrival, SS            647.9 ps                             648.2 ps
+setup slack, ``func``, SS                         +51.6 ps                             +22.6 ps
+hold slack, ``func``, FF                          +5.1 ps                              +5.13 ps
 static IR drop, engine and top                    0.91%, 1.06%                         0.91%, 1.01%
 power, workload, TT                               71.7 mW                              68.6 mW
-plain ``sta`` on the views, ``func``, SS          setup +50.78 ps, hold +24.36 ps      setup +15.42 ps, hold +19.32 ps
-``clk_core`` tree paths of the SS model           118.0 to 812.5 ps (rising edge)      502.3 to 693.8 ps (rising edge)
-``make check-views``                              (row added in R32)                   fails: the engine model's latest
-                                                                                       arrivals of ``scan_out[0]`` to
-                                                                                       ``[2]`` differ from the netlist
-                                                                                       by 10.2 to 32.0 ps at SS and FF,
-                                                                                       against 8 ps; the top's model
-                                                                                       and every other port pass
-time of ``make views`` and both checks            8 min on 4 threads, beside sign-off  about 20 min on 4 threads, beside CI
+plain ``sta`` on the views, ``func``, SS          setup +50.78 ps, hold +24.36 ps      setup +22.61 ps, hold +16.61 ps
+``clk_core`` tree paths of the SS model           118.0 to 812.5 ps (rising edge)      496.2 to 688.1 ps (rising edge)
+``make check-views``                              (row added in R32)                   passes every item, with all four
+                                                                                       models within their tolerances
+                                                                                       at SS and FF
+time of ``make views`` and both checks            8 min on 4 threads, beside sign-off  37 min on 4 threads for ``make
+                                                                                       views`` and ``make check-views``
 ================================================  ===================================  ===================================

@@ -7,8 +7,9 @@ something has a record in this folder.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off runs, against
 which every later run is compared within 2%. It is written by
-``signoff run --record`` and never by hand. Both levels' rows come from the
-passing ``--record`` runs of R32.
+``signoff run --record`` and never by hand. The engine's rows come from the
+passing ``--record`` run of R32 (R33 repeated its figures), the top's from
+that of R34.
 
 .. list-table::
    :header-rows: 1
@@ -464,3 +465,36 @@ passing ``--record`` runs of R32.
      - 0
      - 1,760 (top's own cells)
      - r32_fast_eco_routes.rst
+   * - R33
+     - dq_engine
+     - 7f11dfd (the flow of 1c178b2) in a clean clone, from nothing
+     - GDS in 1 hour 54 minutes beside the top; views equal the committed ones; SIGNOFF PASS plain and with ``--release``; every figure equal to R32's
+     - +8.5
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 5,662 (cells)
+     - r33_clean_build.rst
+   * - R33
+     - dq_quant
+     - 7f11dfd in the same clone, on the committed engine views
+     - GDS; SIGNOFF FAIL on ``levels`` (the runs of both levels side by side), with ``--release`` also on mutants; figures equal to R32's; project checks pass
+     - +15.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,760 (top's own cells)
+     - r33_clean_build.rst
+   * - R34
+     - dq_quant
+     - 6ec430b on the engine models with their output nets' resistance, from the clock tree on, in the working copy's build folder and again in R33's clone
+     - GDS; SIGNOFF PASS with ``--record``, FAIL with ``--release`` on the mutants alone; ``make check-views`` passes
+     - +22.6
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,761 (top's own cells)
+     - r34_engine_model_wires.rst

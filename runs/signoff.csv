@@ -27,17 +27,17 @@ dq_quant,bench_latency_max,72
 dq_quant,bench_latency_min,72
 dq_quant,bench_sustained_gcps,3.1645
 dq_quant,bench_throughput_gcps,3.4014
-dq_quant,cell_area_um2,1760.08
+dq_quant,cell_area_um2,1760.56
 dq_quant,core_area_um2,47178.5
 dq_quant,die_area_um2,49123.2
 dq_quant,excepted_endpoints,240
 dq_quant,exceptions,12
-dq_quant,hold_slack_ns,0.005083
+dq_quant,hold_slack_ns,0.005128
 dq_quant,latency_spread,0
 dq_quant,max_delays_ns,4.852
 dq_quant,period_ns,1.176
-dq_quant,power_mw,68.634
-dq_quant,setup_slack_ns,0.015421
+dq_quant,power_mw,68.632
+dq_quant,setup_slack_ns,0.022607
 dq_quant,synth_cells,12481
 dq_quant,timed_endpoints,8156
-dq_quant,wire_length_um,147785
+dq_quant,wire_length_um,147907

@@ -21,44 +21,38 @@ built from a clean clone (run R25), and both levels are signed off there.
 Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
 Release 1.1, standard-cell power recovery at the same clock, die and
-function, is signed off on the build of run R32 and waits for its build from
-a clean clone; the top's release run carries release 1.0.1's open bar on
-mutants. R32 is the flow of commit `1c178b2`: the engine's stages through
-detailed route from a clean clone of `346f86e` (whose flow is the same up to
-there), then its ECOs, fill and views, and the whole top, in the working
-copy's build folder; the RTL is still that of release 1.0.1. On R32's
-databases:
+function, is commit `6ec430b`, with the documents that follow it. Its RTL is
+still that of release 1.0.1. It was built from a clean clone in two steps. A
+clone of `7f11dfd` (the flow of R32) built both levels from nothing with
+`make signoff RELEASE=1 THREADS=14 SIGNOFF_JOBS=4` in 2 hours 53 minutes
+(R33). It repeated R32's figures exactly, but the top's runs failed on
+`levels`, since `make signoff` started them beside the engine's and found no
+engine run yet. Brought to `6ec430b`, which runs the engine's sign-off first
+and adds each output net's resistance to the engine's models, the same
+command in the same clone rebuilt the engine's views (equal to the committed
+ones) and the top from its clock tree on, and ran every sign-off run and
+project check (R34, 1 hour 42 minutes). On R34's databases:
 
-- `signoff run --record` gives SIGNOFF PASS on the engine (27 checks) and
-  on the top (29 checks), and `runs/signoff.csv` holds their figures.
+- `signoff run` gives SIGNOFF PASS on the engine (28 checks) and on the
+  top (30 checks, `levels` among them). `runs/signoff.csv` holds the
+  figures of the `--record` runs of R32's engine and R34's top, which the
+  clean clone repeated exactly.
 - `signoff run --release` gives SIGNOFF PASS on the engine (28 checks).
   On the top it fails on the mutants alone, as release 1.0.1's did: a
   release counts the main bench without the clock-gate rules, which catches
   23 of 30 against 26, with the same survivors as R22's (29 other checks
-  pass). That bar stays open.
+  pass). That bar stays open, a listed miss.
 - The project's own checks pass: floorplan rules, SLVT share and gated
-  flops (`make check-final`), flat timing in both modes (`make flat-timing`
-  on the parasitics of these sign-off runs), scan shift through every chain
-  (`make scan-sim`), the power ratios and the four-state run (`make
-  xcheck-final`).
+  flops (`make check-final`), flat timing in both modes (`make
+  flat-timing`), scan shift through every chain (`make scan-sim`), the
+  power ratios and the four-state run (`make xcheck-final`).
 - Standard-cell power at full load, from gate-level activity of the workload
   at TT (`make power-ratios`), is 38.96 mW. That is 10.8% under R21's
   43.69 mW, against the target of at least 10%, and 10.9% under release
   1.0.1's 43.74 mW. `doc/power.rst` gives it by level and group, before and
   after.
-
-R32 also made the clean build short enough for a session. Each ECO route on
-the engine took 40 to 45 minutes, since the detailed router checked the
-clock tree's double-spacing rule again on the wires it read back and mended
-the 635 violations that this gave (with no edit at all) only in passes over
-the whole block. With the rule taken off the nets that an ECO does not route
-again, the engine's ECO routes took 5.6 and 3.7 minutes, and the engine went
-from its routed database to its final views in 23 minutes. The top is now
-built on the final engine's views as committed in `views/dq_engine`, so
-`make signoff` builds the two levels side by side, and a build of the engine
-must write the same views byte for byte (`make check-engine-views`). The top
-took 45 minutes from its floorplan to GDS. No clean clone of this flow has
-been built yet, so release 1.1 is not yet named.
+- `make views` and `make check-views` pass on R34's databases in the working
+  build folder, whose top equals the clean clone's in every sign-off figure.
 
 The changes from release 1.0.1 are in the flow only: the engine's
 scan chains are stitched after its final global placement (R26), its tree
@@ -67,40 +61,45 @@ level's ECOs end with a timing ECO that gives hold swaps back where they
 break the slew limit, a hold-buffer step and a power ECO that gives data
 cells with setup slack to spare their slower threshold-voltage twins (R28,
 R29, R31), the top's tree is balanced to the engine's clock mean as the
-final engine's views measure it, and the ECO routes leave the tree's rule
-off the nets that they do not route again (R32). The figures below are
-R32's.
+final engine's views measure it, the ECO routes leave the tree's rule
+off the nets that they do not route again, so that each ECO route on the
+engine takes minutes where it took 40 to 45, the top is built on the final
+engine's views as committed in `views/dq_engine`, beside the engine (R32),
+the engine's models add each output net's resistance, and `make signoff`
+runs the engine's sign-off before the top's (R34). The figures below are
+R34's, from the clean clone's build; the engine's are those of R32, R33 and
+R34 alike.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.46 ps; top +15.4 ps | R32 |
-| hold | 0 at every corner | engine +5.02 ps at FF, +7.07 ps at SS; top +5.08 ps at FF, +19.3 ps at SS | R32 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | R32, bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R32, bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.46 ps; top +22.6 ps | R34 |
+| hold | 0 at every corner | engine +5.02 ps at FF, +7.07 ps at SS; top +5.13 ps at FF, +17.1 ps at SS | R34 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R34, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R34, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
 | engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (42,261 placed) | R32 |
 | shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R32 |
-| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R32 |
-| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R32, `make check-final` |
-| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R32, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R32, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 509.3 ps at SS, skew 105.3 ps, slew 54.2 ps, port skew 55.0 ps | R32 |
-| top clock | the same bars | latency 658.4 ps at SS, skew 79.9 ps, slew 44.0 ps, port skew 13.4 ps | R32 |
-| slew and capacitance | Liberty limits, 320 ps | worst 282.8 ps (engine) and 292.7 ps (top) at SS, none over; every switching port buffered | R32 |
-| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.96 mW, 10.8% under (release 1.0.1: 43.74 mW) | R32, `make power-ratios` |
-| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine 14.65 mW; 81.39 mW from the block's gate-level activity | R32 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at its 14.65 mW | R32 |
-| DRC, LVS | clean | clean at both levels | R32 |
-| routing | no router marker | 0 at both levels | R32 |
-| flat timing, both modes | 0 at SS and FF | setup +8.46 ps at SS (the engine's own path); hold +10.56 ps at SS, +5.02 ps at FF | R32, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass | R32, `make scan-sim` |
-| idle power | at most 15% of full load | 9.56% of standard-cell power, 11.78% of all power | R32, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.03% of standard-cell power, 32.81% of all power | R32, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R32 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R32 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R32 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R34 |
+| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R34, `make check-final` |
+| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R34, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R34, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 509.3 ps at SS, skew 105.3 ps, slew 54.2 ps, port skew 55.0 ps | R34 (the engine of R32) |
+| top clock | the same bars | latency 648.2 ps at SS, skew 82.7 ps, slew 48.6 ps, port skew 22.1 ps | R34 |
+| slew and capacitance | Liberty limits, 320 ps | worst 282.8 ps (engine) and 285.8 ps (top) at SS, none over; every switching port buffered | R34 |
+| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.96 mW, 10.8% under (release 1.0.1: 43.74 mW) | R34, `make power-ratios` |
+| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine 14.65 mW; 81.39 mW from the block's gate-level activity | R34 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at 14.65 mW | R34 |
+| DRC, LVS | clean | clean at both levels | R34 |
+| routing | no router marker | 0 at both levels | R34 |
+| flat timing, both modes | 0 at SS and FF | setup +8.46 ps at SS (the engine's own path); hold +10.56 ps at SS, +5.02 ps at FF | R34, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R34, `make scan-sim` |
+| idle power | at most 15% of full load | 9.55% of standard-cell power, 11.78% of all power | R34, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.02% of standard-cell power, 32.81% of all power | R34, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R34 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R34 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R34 |
 
 ## Closed and open
 
@@ -116,36 +115,40 @@ R25), the top's IR drop with the engines' current (R14), flat timing with the
 top's own port reference (R12), the engine abstract at its pin edges (R20),
 gate-level scan and power checks, the four-state run on the final netlists
 with the scan outputs judged after a flush of the chains (R25), the power
-report (`doc/power.rst`), `make views` with its check (failing on R32, listed below), the chip integration
+report (`doc/power.rst`), `make views` with its check (passing on R34), the chip integration
 notes (Chip integration), timing models that carry the derate, the bounds of
 the configuration ports and the engines' own netlists, held to the netlist's
 timing at every port (R24, R25), stage manifests that read alike in any
 checkout, CI, and release 1.1's power target on R31's signed-off build
 (R26 to R31): the chains stitched after placement, the engine's new tree,
 the timing ECO's slew give-back, the hold-buffer step and the power ECO,
-and ECO routes of minutes with the top built beside the engine on its
-committed views (R32).
+ECO routes of minutes with the top built beside the engine on its
+committed views (R32), and release 1.1's build from a clean clone (R33, R34).
 
 Open:
 
 - The top's release bar on mutants: 23 of 30 on the main bench against 26,
   tried three ways (R17, R22, R23), and the same seven survivors in the
-  release runs of R25, R31 and R32. The survivors change no output at the ports (R22). Patience
-  3, 12 and 48 gave the same verdicts, since every survivor's proof runs
-  under a fixed 20-second CPU limit whatever the setting, and assertions in
-  the RTL never reach the mutant runs, whose read drops them (R23).
+  release runs of R25, R31, R32, R33 and R34. The survivors change no output
+  at the ports (R22). Patience 3, 12 and 48 gave the same verdicts, since
+  every survivor's proof runs under a fixed 20-second CPU limit whatever the
+  setting, and assertions in the RTL never reach the mutant runs, whose read
+  drops them (R23). The main bench is locked, so no test can be added to it.
 - The models give each output one arc, from its latest path, so the earliest
   output arrival is a stated hold margin (50 ps at SS, 25 ps at FF) and not a
-  fix. The top's model corrects each output net's own RC delay to first order
-  (Chip integration, Views), and the engine's model does not.
+  fix. Both levels' models add each output net's resistance as one RC into
+  the external load (Chip integration, Views; the engine's since R34), which
+  reads a little late on a long net: the engine's `pass_req_buf` is 7.65 ps
+  later on its SS model than on its netlist, 0.35 ps inside the 8 ps bar of
+  `make check-views` (R34).
 - The top's clock skew moves between builds with the same scripts (55.7 ps in
-  R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25, 80.7 ps in R31). The engine abstract
-  moves the tree stage's own skew by about 10 ps, and no single step was found
-  (R24).
+  R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25, 80.7 ps in R31, 82.7
+  ps in R34). The engine abstract moves the tree stage's own skew by about 10
+  ps, and no single step was found (R24).
 - The router's standalone checker reads 66 markers along the engines' east
   edges on R24's routed top. Looked up in the merged GDS, none is a fault:
   61 are among the top's own shapes that the kit's DRC deck passes, and 5 are
-  against the engine's abstract alone (R24). R25's top was not checked so.
+  against the engine's abstract alone (R24). Later tops were not checked so.
 - `u_engine3/scan_in[1]` is driven by a BUFx2 that is already SLVT through a
   long net, and the timing ECO's extraction reads it at 323.5 ps. Sign-off
   reads every pin under 320 ps, with 44.5 ps to spare at the worst (R25).
@@ -159,34 +162,23 @@ Open:
   specification and needs a design review first. Release 1.1 met its power
   target without it, and it is not started. Size recovery after routing
   (which moves cells) is not done either.
-- Release 1.1 is not named until `make signoff RELEASE=1` has passed on a
-  clean clone of one commit, with both levels' release runs. A clean clone of
-  `346f86e` reproduced R31's engine through its detailed route (the same
-  violations in every pass) and was stopped in its clock ECO, once the ECO
-  routes' cause was found (R32). With R32's times on 14 threads (the engine
-  13 minutes to its tree, 14 in global route, 65 in detailed route and 23
-  from there to its views; the top 45 minutes beside it; the sign-off runs
-  side by side, about half an hour), a clean build of the current flow should
-  take about three hours. It has not been run.
-- `make check-views` fails on R32's databases: the engine's Liberty model
-  gives the latest arrivals of `scan_out[0]` to `scan_out[2]` 10.2 to 32.0
-  ps away from the engine netlist at SS and FF, against its 8 ps bar; the
-  top's model and every other port pass, and plain `sta` on the views gives
-  sign-off's slack (R32). The engine's model leaves out each output net's own
-  RC delay (see above), and the chains have been stitched after placement
-  since R26, so a chain's last flop can sit far from its `scan_out` pin. The
-  model was not mended. `make views` and its check are not part of `make
-  signoff`, and R31 did not run them.
-- The chip integration notes give R21's figures in their text; their table of
-  figures has an R32 column (Chip integration, Figures). The text is to be
-  brought to the release build's.
+- Release 1.1's clean build came in two steps in one clone (R33 from
+  nothing at `7f11dfd`, R34 at `6ec430b` rebuilding what the changes reach),
+  not in one from nothing at `6ec430b`. A build from nothing at one commit
+  takes about three hours on 14 threads (R33).
+- The chip integration notes give R34's figures, except the capture tree
+  that a plain setup arc on `cfg_addr` would count (about 645 ps at SS, R24),
+  which needs a session of its own (Chip integration, Views).
+  `make check-views-broken` was not run on R34's views.
 - The engine's detailed route spends its last pass, 15.9 minutes, on 13
   violations: a spot near (49.6, 29.2) um and three 3 nm shorts on M3 at x =
-  49.59, 65.79 and 87.39 um, 21.6 um apart (R32). Their cause was not looked
-  into.
-- The clock ECO of the top reads 61.2 ps of slew at TT at the input of one
+  49.59, 65.79 and 87.39 um, 21.6 um apart (R32, R33). Their cause was not
+  looked into.
+- The clock ECO of the top reads 61.5 ps of slew at TT at the input of one
   dummy load (`clkload20/A`), over the 60 ps bar; sign-off's clock check
-  reads the clock slew at the registers, 44.0 ps (R32).
+  reads the clock slew at the registers, 48.6 ps (R34).
+- The top's sign-off configuration charges each engine 14.651 mW (R31's
+  figure); the engine's own run reads 14.653 mW (R32).
 
 ## Tools
 
@@ -264,10 +256,13 @@ writes them, with a manifest of their hashes), so `make signoff` builds the two
 levels side by side and the top waits for the engine only for its GDS, at its
 last stage. `make check-engine-views` then fails unless the views that the
 engine's build wrote equal the committed ones byte for byte, and `make
-check-engine-views-broken` must fail on a copy with one changed figure. Both
-sign-off runs and the power runs then go side by side, with both release runs
-in folders of their own (`make release`) when `RELEASE=1` is given, and then
-the project's other checks. Both ECO routes take the clock tree's
+check-engine-views-broken` must fail on a copy with one changed figure. The
+engine's sign-off run then goes first, with its release run beside it when
+`RELEASE=1` is given, since the top's check of its levels needs a passing
+engine run on the same GDS. The top's runs (the release run in a folder of its
+own, as `make release` does) and the power runs then go side by side, and
+then the project's other checks. From a clean clone this took 2 hours 53
+minutes on `THREADS=14 SIGNOFF_JOBS=4` (R33). Both ECO routes take the clock tree's
 non-default rule off the nets that they do not route again, which brought
 each ECO route on the engine from 40 to 45 minutes to under 6 (R32). The timing ECO (`make eco-timing-engine`, R15) swaps threshold-voltage
 twins on the routed database after the clock ECO. The power ECO (`make
