@@ -214,8 +214,9 @@ top's floorplan and placement and then the checks. The RTL checks finish
 beside it. The flow runs on 4 threads, the top's bench on `signoff -j 6`, the
 engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
-`SIGNOFF_JOBS` given to `make ci` replace them. On commit `39c345a` a clean clone passed 14 of 14 in 11 minutes 46 seconds
-beside nothing else, and on `4e68007` in 14 minutes 32 seconds beside R32's
+`SIGNOFF_JOBS` given to `make ci` replace them. On commit `3a08013` (release 1.1's documents) a clean clone passed 14 of 14
+in 13 minutes 25 seconds beside nothing else, on `39c345a` in 11 minutes 46
+seconds, and on `4e68007` in 14 minutes 32 seconds beside R32's
 integration views. On commit `1c7d396` a clean
 clone passed 14 of 14 in 31 minutes 52 seconds with these counts, beside the
 sign-off runs of R21, on `034adb9` in 29 minutes 40 seconds and on `ec82ceb` in 36 minutes 17 seconds with
