@@ -202,7 +202,7 @@ engine port          dir  width  meaning
 ``tbl_we``           in   1      one-cycle pulse: write ``tbl_data`` to rate-table row ``tbl_row``
 ``tbl_row``          in   7      row, 0 to ``2C - 1``
 ``tbl_data``         in   64     row contents
-``pass_req``         out  1      a first word waits for a pass of buffer ``pass_req_buf``, and no coefficient is in the port register or in cycles 1 to 4, where the rate table is read
+``pass_req``         out  1      a first word waits in the skid register for a pass of buffer ``pass_req_buf``; high from the next edge, whatever the engine still holds of its previous block
 ``pass_req_buf``     out  1      buffer asked for
 ``pass_done``        in   1      one-cycle pulse: the pass for ``pass_buf`` that this engine took has ended
 ``pass_buf``         in   1      buffer of the pass

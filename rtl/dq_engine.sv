@@ -119,7 +119,6 @@ module dq_engine
     .ctx_loading     (ctx_loading),
     .ctx_load_start  (ctx_load_start),
     .proto_error     (proto_error),
-    .front_busy      (front_busy),
     .port_valid      (port_valid),
     .port_first      (port_first),
     .port_last       (port_last),

@@ -2,9 +2,13 @@
 // protocol errors, the engine's copy of the scale table and its rate-table state.
 // A block's first word enters the port register only when the engine is enabled and its
 // table is current for the block's buffer, which is not loading. Otherwise it parks in the
-// skid register, coef_ready falls, and the engine asks for a pass once the front stages
-// are empty. Everything here is clocked from the engine clock, not the root gate, either
-// ungated or on leaf gates, because a word or an update can arrive while the engine is idle.
+// skid register, coef_ready falls, and the engine asks for a pass if its table is not
+// current for that buffer, whatever it still holds of its previous block. That is safe:
+// a request comes two or more edges after the previous block's last coefficient enters
+// the port register, a pass writes its first row seven or more edges after the request
+// that it takes, and that coefficient's last rate-table read is in its cycle 4.
+// Everything here is clocked from the engine clock, not the root gate, either ungated or
+// on leaf gates, because a word or an update can arrive while the engine is idle.
 module dq_lane_input
   import dq_pkg::*;
 (
@@ -39,7 +43,6 @@ module dq_lane_input
   output logic                   proto_error,
 
   // pipeline
-  input  logic                   front_busy,
   output logic                   port_valid,
   output logic                   port_first,
   output logic                   port_last,
@@ -216,7 +219,7 @@ module dq_lane_input
       port_valid <= port_load;
       proto_error <= lane_error;
       lam_req <= block_start;
-      pass_req <= skid_full & !(table_current & (table_buffer == skid_ctx)) & !port_valid & !front_busy & !pass_finished;
+      pass_req <= skid_full & !(table_current & (table_buffer == skid_ctx)) & !pass_finished;
     end
   end
 

@@ -1952,6 +1952,24 @@ module dq_quant_tb;
     end
     wait_drained();
 
+    // Lane 1 waits for buffer 0 and so asks for a pass. Lane 0 ends a block on
+    // buffer 1 in the same cycle and waits for buffer 0 from the next one, so
+    // both wait when the pass starts, and that one pass serves both.
+    one_coefficient_block(sh, 1, 0, x);
+    one_coefficient_block(sh, 0, 0, y);
+    push_item(0, case_item(x));
+    push_item(1, case_item(x));
+    wait_drained();
+    push_item(1, case_item(y));
+    push_item(0, case_item(x));
+    push_item(0, case_item(y));
+    wait_drained();
+    if (!last_start_waited[0] || !last_start_waited[1])
+      fail("lanes 0 and 1: a block on buffer 0 after a table of buffer 1 did not wait for a pass");
+    if (last_start_edge[0] > last_start_edge[1] + 2)
+      fail($sformatf("lane 0 waited for buffer 0 when the pass for lane 1 started, but started at cycle %0d, after lane 1 at %0d; one pass serves both",
+                     last_start_edge[0], last_start_edge[1]));
+
     // the short case as the encoder sends it
     lists_from_file(sh);
     play(sh, 0);
