@@ -191,8 +191,8 @@ Context-state load and Where requests meet):
 * A block that names a buffer in the cycle of that buffer's first load word, or
   in the next cycle, may use either the old or the new contents, so the
   encoder must not do it.
-* ``ctx_ready`` may fall for a whole conversion pass (about 2 x 24 cycles plus
-  its pipeline), so a load into one buffer while the other is converted simply
+* ``ctx_ready`` may fall for a whole conversion pass (``2C + 3`` cycles, 51 at
+  24 classes), so a load into one buffer while the other is converted simply
   stalls.
 
 Configuration. The host uses the four-phase handshake on ``clk_cfg``. It sets

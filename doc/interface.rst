@@ -65,9 +65,10 @@ is empty.
 A block's first word (``coef_first`` high) goes straight to the port register
 when the engine is enabled, its rate table is current for ``coef_ctx`` and that
 buffer is not loading. Otherwise it waits in the skid register, ``coef_ready``
-falls, and the word moves to the port register once the conditions hold. The
-rest of the block must follow on consecutive cycles. ``coef_ready`` stays high
-inside a block.
+falls, and the word moves to the port register once the conditions hold (at
+the third ``clk_core`` edge after the edge at which ``ctx_ready`` rises at the
+end of the pass that served it). The rest of the block must follow on
+consecutive cycles. ``coef_ready`` stays high inside a block.
 
 Level output
 ~~~~~~~~~~~~
@@ -78,7 +79,8 @@ is empty is loaded at its transfer edge. A word that waited in the skid
 register is loaded at the ``clk_core`` edge that raises ``coef_ready`` again.
 ``lvl_valid`` has no ready, so the entropy coder must take every level.
 ``lvl_first`` and ``lvl_last`` mark the block's first and last level (both on a
-one-coefficient block). ``lvl_data`` holds the lane's last level while
+one-coefficient block). ``lvl_first`` and ``lvl_last`` are low while
+``lvl_valid`` is low. ``lvl_data`` holds the lane's last level while
 ``lvl_valid`` is low. After a core reset, ``lvl_data`` is undefined until the
 lane's first level.
 
@@ -87,14 +89,20 @@ Context-state load
 
 A load writes 64-bit words into the buffer named by ``ctx_buf`` at addresses 0,
 1, 2 and so on, and ends with the word marked ``ctx_last``. ``ctx_buf`` is
-sampled with the first word. A load of more than 256 words wraps to address 0.
+sampled with the first word. A word is taken only at an edge at which
+``ctx_valid`` and ``ctx_ready`` are both high, so the loader may drop
+``ctx_valid`` before then. A load of more than 256 words wraps to address 0.
 A buffer is loading from the edge that accepts its first word to the edge that
 accepts ``ctx_last``, and counts as loaded once one load has ended after reset.
 A conversion pass for buffer ``b`` starts when an engine waits for ``b``, ``b``
 is loaded and not loading, and no other pass runs. ``ctx_ready`` falls one cycle
-before the pass starts and stays low until it ends, so a load and a pass never
-meet on one macro. A load into the other buffer simply stalls for the length of
-the pass, which keeps a CTU switch from waiting for a whole load.
+before the pass starts and stays low until it ends, ``2C + 3`` cycles in all (51
+at C = 24), so a load and a pass never meet on one macro. A pass that is
+dropped because a load into its buffer began at the edge at which ``ctx_ready``
+fell keeps it low for one cycle. A load into the other buffer simply stalls for the
+length of the pass, which keeps a CTU switch from waiting for a whole load. A
+core reset leaves the buffers' contents undefined, so the first load of each
+buffer after it must write every class word (0 to C - 1 and 64 to 63 + C).
 
 Configuration port
 ~~~~~~~~~~~~~~~~~~
@@ -108,7 +116,7 @@ The port uses a four-phase handshake on ``clk_cfg``:
    core captures address and data, performs the access and raises its
    acknowledge, which crosses back through a two-flop synchronizer to
    ``cfg_ack``. ``cfg_rdata`` is stable from the edge that raises ``cfg_ack``
-   until ``cfg_req`` falls.
+   until ``cfg_ack`` falls.
 3. The host drops ``cfg_req``, and the core drops its acknowledge once the
    synchronized request is low. ``cfg_ack`` then falls.
 
@@ -138,6 +146,13 @@ address         name        access  reset         meaning
 ``PROTO_ERR`` bit that is set by its lane in the same cycle as a write clears
 it stays set.
 
+A read returns ``STATUS`` as it stood at one ``clk_core`` edge between the rise
+of ``cfg_req`` and the rise of ``cfg_ack``. A lane's ``PROTO_ERR`` bit is set at
+the second ``clk_core`` edge after its error (the edge that transfers a stray
+word or a first word inside a block, or at which a bubble's word was due), and
+the loading and loaded bits change at the edges that accept a load's first word
+and its ``ctx_last`` word.
+
 Each block uses the lambda and scale values of its QP as they stood when its
 first word was loaded into the port register. A write acknowledged before that
 edge applies to the block. A write whose request was seen but not yet
@@ -159,8 +174,8 @@ a block names a buffer in the cycle of its ``ctx_last``    it waits, as above
 a block names a buffer in the cycle of the first word of   the engines learn of a load two cycles after its first word; such a block uses its engine's table if that is current for the buffer, else it waits for the new contents. The encoder must not rely on either
 that buffer's load, or in the next cycle
 a block names a buffer that has never been loaded          it waits until a load has ended and a pass has converted it
-two or more lanes wait for one buffer                      one pass serves every engine waiting when it starts
-lanes wait for both buffers                                passes alternate, starting with the buffer that was not converted last (buffer 0 after a reset)
+two or more lanes wait for one buffer                      one pass serves every engine whose first word entered its skid register at least two ``clk_core`` edges before the edge at which ``ctx_ready`` falls. A later word waits for the next pass
+lanes wait for both buffers                                passes alternate, starting with the buffer that was not converted last (buffer 0 after a reset), counting only first words that entered their skid registers at least three ``clk_core`` edges before the edge at which ``ctx_ready`` falls
 a configuration access during a core reset                 not acknowledged until the reset ends; then served once. An acknowledge already high falls only after ``cfg_req`` is seen low
 a write acknowledged just before a core reset              lost: the register returns to its default
 a configuration reset during an access                     ``cfg_ack`` is cleared. The core completes an access in flight once, and drops its acknowledge once the request is seen low. If the host holds ``cfg_req`` high through the reset, ``cfg_ack`` rises again after release for that same access

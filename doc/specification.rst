@@ -346,10 +346,10 @@ The bit is set when a pass for that buffer completes and cleared by the first
 accepted word of any load into that buffer. A block's first word is admitted
 only when its engine is enabled, its table is current for the buffer that the
 block names, and that buffer is not loading. Otherwise the word waits in the
-lane's skid register and the engine asks for a pass. A pass takes ``2C``
-cycles plus its pipeline, and every engine that is waiting for the same buffer
-when the pass starts takes it. An engine that starts waiting during a pass
-waits for the next one.
+lane's skid register and the engine asks for a pass if its table is not
+current for that buffer, whether or not it is enabled. A pass takes ``2C``
+cycles plus its pipeline. The engines that one pass serves are given in the
+interface specification, Where requests meet.
 
 Clocks and resets
 -----------------
@@ -357,7 +357,8 @@ Clocks and resets
 ``clk_core`` runs at 850 MHz (1.176 ns) and ``clk_cfg`` at 200 MHz, with no
 phase relation. The only crossings are the configuration request and
 acknowledge synchronizers, the held address, data and read data that they
-qualify, and the two reset synchronizers.
+qualify, and the two reset synchronizers. ``clk_cfg`` may stop while no access
+is open. The core runs without it.
 
 Each reset synchronizer has two flops that assert asynchronously, followed by
 two plain flops on the same clock. Every synchronous reset and every

@@ -79,8 +79,9 @@ R34 alike.
 | throughput | at least 3.4 G coefficients/s | 3.4014 | R34, bench `test=workload` |
 | sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R34, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01), 48,000 allowed; the requirement estimates about 10,000 an engine and 48,000 placed in all | 32,093 logic cells (42,261 placed) | R32 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01); sign-off's bound for one engine is 48,000 cells, which is not the requirement's figure | 32,093 logic cells (42,261 placed) | R32 |
 | shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R32 |
+| block size | about 48,000 placed cells in all (the requirement: about 10,000 an engine and 8,000 shared) | about 183,000 placed cells (4 x 42,261 + 14,024 = 183,068): a listed miss | R32 |
 | die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R34 |
 | utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R34, `make check-final` |
 | SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R34, `make check-final` |
@@ -134,6 +135,10 @@ Open:
   every survivor's proof runs under a fixed 20-second CPU limit whatever the
   setting, and assertions in the RTL never reach the mutant runs, whose read
   drops them (R23). The main bench is locked, so no test can be added to it.
+- The block's size: about 183,000 placed cells (4 x 42,261 + 14,024, R32)
+  against the requirement's about 48,000 placed cells in all, a listed miss.
+  At 24 context classes, the smallest accepted, one engine is about 32,000
+  logic cells (R01). Sign-off's bound of 48,000 cells is for one engine.
 - The models give each output one arc, from its latest path, so the earliest
   output arrival is a stated hold margin (50 ps at SS, 25 ps at FF) and not a
   fix. Both levels' models add each output net's resistance as one RC into
