@@ -14,7 +14,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 27.936 235.872 27.96 ;
+        RECT  235.788 26.4 235.872 26.424 ;
     END
   END cfg_enable
   PIN cfg_scale_data[0]
@@ -22,7 +22,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.312 235.872 21.336 ;
+        RECT  235.788 28.224 235.872 28.248 ;
     END
   END cfg_scale_data[0]
   PIN cfg_scale_data[10]
@@ -30,7 +30,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 22.656 235.872 22.68 ;
+        RECT  235.788 29.568 235.872 29.592 ;
     END
   END cfg_scale_data[10]
   PIN cfg_scale_data[11]
@@ -38,7 +38,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 22.944 235.872 22.968 ;
+        RECT  235.788 30.528 235.872 30.552 ;
     END
   END cfg_scale_data[11]
   PIN cfg_scale_data[12]
@@ -46,7 +46,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.216 235.872 21.24 ;
+        RECT  235.788 29.76 235.872 29.784 ;
     END
   END cfg_scale_data[12]
   PIN cfg_scale_data[13]
@@ -54,7 +54,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.48 235.872 24.504 ;
+        RECT  235.788 31.872 235.872 31.896 ;
     END
   END cfg_scale_data[13]
   PIN cfg_scale_data[14]
@@ -62,7 +62,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 25.152 235.872 25.176 ;
+        RECT  235.788 30.816 235.872 30.84 ;
     END
   END cfg_scale_data[14]
   PIN cfg_scale_data[15]
@@ -70,7 +70,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.696 235.872 21.72 ;
+        RECT  235.788 33.12 235.872 33.144 ;
     END
   END cfg_scale_data[15]
   PIN cfg_scale_data[1]
@@ -78,7 +78,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 27.36 235.872 27.384 ;
+        RECT  235.788 25.536 235.872 25.56 ;
     END
   END cfg_scale_data[1]
   PIN cfg_scale_data[2]
@@ -86,7 +86,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 27.072 235.872 27.096 ;
+        RECT  235.788 25.152 235.872 25.176 ;
     END
   END cfg_scale_data[2]
   PIN cfg_scale_data[3]
@@ -94,7 +94,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 26.784 235.872 26.808 ;
+        RECT  235.788 25.92 235.872 25.944 ;
     END
   END cfg_scale_data[3]
   PIN cfg_scale_data[4]
@@ -102,7 +102,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 25.824 235.872 25.848 ;
+        RECT  235.788 28.032 235.872 28.056 ;
     END
   END cfg_scale_data[4]
   PIN cfg_scale_data[5]
@@ -110,7 +110,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.288 235.872 24.312 ;
+        RECT  235.788 25.824 235.872 25.848 ;
     END
   END cfg_scale_data[5]
   PIN cfg_scale_data[6]
@@ -118,7 +118,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.6 235.872 21.624 ;
+        RECT  235.788 26.88 235.872 26.904 ;
     END
   END cfg_scale_data[6]
   PIN cfg_scale_data[7]
@@ -126,7 +126,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 23.904 235.872 23.928 ;
+        RECT  235.788 29.472 235.872 29.496 ;
     END
   END cfg_scale_data[7]
   PIN cfg_scale_data[8]
@@ -134,7 +134,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.408 235.872 21.432 ;
+        RECT  235.788 26.976 235.872 27 ;
     END
   END cfg_scale_data[8]
   PIN cfg_scale_data[9]
@@ -142,7 +142,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 22.752 235.872 22.776 ;
+        RECT  235.788 32.832 235.872 32.856 ;
     END
   END cfg_scale_data[9]
   PIN cfg_scale_index[0]
@@ -150,7 +150,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 27.264 235.872 27.288 ;
+        RECT  235.788 30.72 235.872 30.744 ;
     END
   END cfg_scale_index[0]
   PIN cfg_scale_index[1]
@@ -158,7 +158,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 25.536 235.872 25.56 ;
+        RECT  235.788 31.968 235.872 31.992 ;
     END
   END cfg_scale_index[1]
   PIN cfg_scale_index[2]
@@ -166,7 +166,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 26.4 235.872 26.424 ;
+        RECT  235.788 31.776 235.872 31.8 ;
     END
   END cfg_scale_index[2]
   PIN cfg_scale_we
@@ -174,7 +174,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 27.456 235.872 27.48 ;
+        RECT  235.788 28.8 235.872 28.824 ;
     END
   END cfg_scale_we
   PIN clk_core
@@ -190,7 +190,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.488 0.084 19.512 ;
+        RECT  0 18.816 0.084 18.84 ;
     END
   END coef_comp[0]
   PIN coef_comp[1]
@@ -198,7 +198,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.392 0.084 19.416 ;
+        RECT  0 18.72 0.084 18.744 ;
     END
   END coef_comp[1]
   PIN coef_ctx
@@ -206,7 +206,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.512 0.084 28.536 ;
+        RECT  0 27.168 0.084 27.192 ;
     END
   END coef_ctx
   PIN coef_data[0]
@@ -214,7 +214,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.872 0.084 19.896 ;
+        RECT  0 15.168 0.084 15.192 ;
     END
   END coef_data[0]
   PIN coef_data[10]
@@ -222,7 +222,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.8 0.084 16.824 ;
+        RECT  0 17.184 0.084 17.208 ;
     END
   END coef_data[10]
   PIN coef_data[11]
@@ -230,7 +230,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.664 0.084 17.688 ;
+        RECT  0 17.568 0.084 17.592 ;
     END
   END coef_data[11]
   PIN coef_data[12]
@@ -238,7 +238,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.048 0.084 18.072 ;
+        RECT  0 18.432 0.084 18.456 ;
     END
   END coef_data[12]
   PIN coef_data[13]
@@ -246,7 +246,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.008 0.084 19.032 ;
+        RECT  0 19.2 0.084 19.224 ;
     END
   END coef_data[13]
   PIN coef_data[14]
@@ -254,7 +254,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.336 0.084 18.36 ;
+        RECT  0 18.24 0.084 18.264 ;
     END
   END coef_data[14]
   PIN coef_data[15]
@@ -262,7 +262,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.296 0.084 19.32 ;
+        RECT  0 16.512 0.084 16.536 ;
     END
   END coef_data[15]
   PIN coef_data[1]
@@ -270,7 +270,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.72 0.084 18.744 ;
+        RECT  0 14.88 0.084 14.904 ;
     END
   END coef_data[1]
   PIN coef_data[2]
@@ -278,7 +278,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.624 0.084 18.648 ;
+        RECT  0 14.784 0.084 14.808 ;
     END
   END coef_data[2]
   PIN coef_data[3]
@@ -286,7 +286,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 19.776 0.084 19.8 ;
+        RECT  0 15.456 0.084 15.48 ;
     END
   END coef_data[3]
   PIN coef_data[4]
@@ -294,7 +294,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 18.816 0.084 18.84 ;
+        RECT  0 14.688 0.084 14.712 ;
     END
   END coef_data[4]
   PIN coef_data[5]
@@ -302,7 +302,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 17.856 0.084 17.88 ;
+        RECT  0 16.128 0.084 16.152 ;
     END
   END coef_data[5]
   PIN coef_data[6]
@@ -310,7 +310,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.416 0.084 16.44 ;
+        RECT  0 17.472 0.084 17.496 ;
     END
   END coef_data[6]
   PIN coef_data[7]
@@ -318,7 +318,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.512 0.084 16.536 ;
+        RECT  0 17.376 0.084 17.4 ;
     END
   END coef_data[7]
   PIN coef_data[8]
@@ -326,7 +326,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.896 0.084 16.92 ;
+        RECT  0 18.528 0.084 18.552 ;
     END
   END coef_data[8]
   PIN coef_data[9]
@@ -334,7 +334,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 16.992 0.084 17.016 ;
+        RECT  0 17.28 0.084 17.304 ;
     END
   END coef_data[9]
   PIN coef_first
@@ -342,7 +342,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.168 0.084 27.192 ;
+        RECT  0 25.536 0.084 25.56 ;
     END
   END coef_first
   PIN coef_last[0]
@@ -350,7 +350,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.352 0.084 32.376 ;
+        RECT  0 24.96 0.084 24.984 ;
     END
   END coef_last[0]
   PIN coef_last[1]
@@ -358,7 +358,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.256 0.084 32.28 ;
+        RECT  0 25.44 0.084 25.464 ;
     END
   END coef_last[1]
   PIN coef_last[2]
@@ -366,7 +366,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.448 0.084 32.472 ;
+        RECT  0 24.768 0.084 24.792 ;
     END
   END coef_last[2]
   PIN coef_last[3]
@@ -374,7 +374,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 32.16 0.084 32.184 ;
+        RECT  0 24.864 0.084 24.888 ;
     END
   END coef_last[3]
   PIN coef_last[4]
@@ -382,7 +382,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 31.392 0.084 31.416 ;
+        RECT  0 24.672 0.084 24.696 ;
     END
   END coef_last[4]
   PIN coef_last[5]
@@ -390,7 +390,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 31.008 0.084 31.032 ;
+        RECT  0 23.616 0.084 23.64 ;
     END
   END coef_last[5]
   PIN coef_last[6]
@@ -398,7 +398,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 30.912 0.084 30.936 ;
+        RECT  0 23.52 0.084 23.544 ;
     END
   END coef_last[6]
   PIN coef_last[7]
@@ -406,7 +406,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 30.816 0.084 30.84 ;
+        RECT  0 23.136 0.084 23.16 ;
     END
   END coef_last[7]
   PIN coef_last[8]
@@ -414,7 +414,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 29.664 0.084 29.688 ;
+        RECT  0 22.752 0.084 22.776 ;
     END
   END coef_last[8]
   PIN coef_last[9]
@@ -422,7 +422,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 29.568 0.084 29.592 ;
+        RECT  0 24.576 0.084 24.6 ;
     END
   END coef_last[9]
   PIN coef_qp[0]
@@ -430,7 +430,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.936 0.084 27.96 ;
+        RECT  0 22.944 0.084 22.968 ;
     END
   END coef_qp[0]
   PIN coef_qp[1]
@@ -438,7 +438,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.608 0.084 28.632 ;
+        RECT  0 23.04 0.084 23.064 ;
     END
   END coef_qp[1]
   PIN coef_qp[2]
@@ -446,7 +446,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.648 0.084 27.672 ;
+        RECT  0 22.368 0.084 22.392 ;
     END
   END coef_qp[2]
   PIN coef_qp[3]
@@ -454,7 +454,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.552 0.084 27.576 ;
+        RECT  0 21.888 0.084 21.912 ;
     END
   END coef_qp[3]
   PIN coef_qp[4]
@@ -462,7 +462,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.704 0.084 28.728 ;
+        RECT  0 22.848 0.084 22.872 ;
     END
   END coef_qp[4]
   PIN coef_qp[5]
@@ -470,7 +470,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.744 0.084 27.768 ;
+        RECT  0 21.696 0.084 21.72 ;
     END
   END coef_qp[5]
   PIN coef_ready
@@ -478,7 +478,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 27.072 0.084 27.096 ;
+        RECT  0 25.728 0.084 25.752 ;
     END
   END coef_ready
   PIN coef_size[0]
@@ -502,7 +502,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.896 0.084 28.92 ;
+        RECT  0 21.6 0.084 21.624 ;
     END
   END coef_size[2]
   PIN coef_size[3]
@@ -510,7 +510,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 28.8 0.084 28.824 ;
+        RECT  0 21.792 0.084 21.816 ;
     END
   END coef_size[3]
   PIN coef_valid
@@ -518,7 +518,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 26.976 0.084 27 ;
+        RECT  0 25.632 0.084 25.656 ;
     END
   END coef_valid
   PIN ctx_load_start[0]
@@ -526,7 +526,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 29.76 235.872 29.784 ;
+        RECT  235.788 28.608 235.872 28.632 ;
     END
   END ctx_load_start[0]
   PIN ctx_load_start[1]
@@ -534,7 +534,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 29.472 235.872 29.496 ;
+        RECT  235.788 28.416 235.872 28.44 ;
     END
   END ctx_load_start[1]
   PIN ctx_loading[0]
@@ -542,7 +542,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.416 235.872 28.44 ;
+        RECT  235.788 27.072 235.872 27.096 ;
     END
   END ctx_loading[0]
   PIN ctx_loading[1]
@@ -550,7 +550,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.512 235.872 28.536 ;
+        RECT  235.788 27.168 235.872 27.192 ;
     END
   END ctx_loading[1]
   PIN lam_data[0]
@@ -558,7 +558,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.416 235.872 40.44 ;
+        RECT  235.788 16.032 235.872 16.056 ;
     END
   END lam_data[0]
   PIN lam_data[10]
@@ -566,7 +566,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.552 235.872 39.576 ;
+        RECT  235.788 11.904 235.872 11.928 ;
     END
   END lam_data[10]
   PIN lam_data[11]
@@ -574,7 +574,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 34.656 235.872 34.68 ;
+        RECT  235.788 11.328 235.872 11.352 ;
     END
   END lam_data[11]
   PIN lam_data[12]
@@ -582,7 +582,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 34.176 235.872 34.2 ;
+        RECT  235.788 10.656 235.872 10.68 ;
     END
   END lam_data[12]
   PIN lam_data[13]
@@ -590,7 +590,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 34.848 235.872 34.872 ;
+        RECT  235.788 11.136 235.872 11.16 ;
     END
   END lam_data[13]
   PIN lam_data[14]
@@ -598,7 +598,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.704 235.872 40.728 ;
+        RECT  235.788 10.464 235.872 10.488 ;
     END
   END lam_data[14]
   PIN lam_data[15]
@@ -606,7 +606,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 33.984 235.872 34.008 ;
+        RECT  235.788 10.272 235.872 10.296 ;
     END
   END lam_data[15]
   PIN lam_data[1]
@@ -614,7 +614,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.608 235.872 40.632 ;
+        RECT  235.788 15.36 235.872 15.384 ;
     END
   END lam_data[1]
   PIN lam_data[2]
@@ -622,7 +622,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.648 235.872 39.672 ;
+        RECT  235.788 15.168 235.872 15.192 ;
     END
   END lam_data[2]
   PIN lam_data[3]
@@ -630,7 +630,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.128 235.872 40.152 ;
+        RECT  235.788 14.112 235.872 14.136 ;
     END
   END lam_data[3]
   PIN lam_data[4]
@@ -638,7 +638,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.8 235.872 40.824 ;
+        RECT  235.788 13.728 235.872 13.752 ;
     END
   END lam_data[4]
   PIN lam_data[5]
@@ -646,7 +646,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.456 235.872 39.48 ;
+        RECT  235.788 14.208 235.872 14.232 ;
     END
   END lam_data[5]
   PIN lam_data[6]
@@ -654,7 +654,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.992 235.872 41.016 ;
+        RECT  235.788 12.96 235.872 12.984 ;
     END
   END lam_data[6]
   PIN lam_data[7]
@@ -662,7 +662,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.896 235.872 40.92 ;
+        RECT  235.788 12.096 235.872 12.12 ;
     END
   END lam_data[7]
   PIN lam_data[8]
@@ -670,7 +670,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.032 235.872 40.056 ;
+        RECT  235.788 12.384 235.872 12.408 ;
     END
   END lam_data[8]
   PIN lam_data[9]
@@ -678,7 +678,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.264 235.872 39.288 ;
+        RECT  235.788 13.44 235.872 13.464 ;
     END
   END lam_data[9]
   PIN lam_qp[0]
@@ -686,7 +686,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 20.256 235.872 20.28 ;
+        RECT  235.788 26.112 235.872 26.136 ;
     END
   END lam_qp[0]
   PIN lam_qp[1]
@@ -694,7 +694,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 25.632 235.872 25.656 ;
+        RECT  235.788 22.752 235.872 22.776 ;
     END
   END lam_qp[1]
   PIN lam_qp[2]
@@ -702,7 +702,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.576 235.872 24.6 ;
+        RECT  235.788 22.656 235.872 22.68 ;
     END
   END lam_qp[2]
   PIN lam_qp[3]
@@ -710,7 +710,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.672 235.872 24.696 ;
+        RECT  235.788 22.464 235.872 22.488 ;
     END
   END lam_qp[3]
   PIN lam_qp[4]
@@ -718,7 +718,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.864 235.872 24.888 ;
+        RECT  235.788 22.848 235.872 22.872 ;
     END
   END lam_qp[4]
   PIN lam_qp[5]
@@ -726,7 +726,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 24.096 235.872 24.12 ;
+        RECT  235.788 22.944 235.872 22.968 ;
     END
   END lam_qp[5]
   PIN lam_req
@@ -734,7 +734,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.32 235.872 28.344 ;
+        RECT  235.788 23.136 235.872 23.16 ;
     END
   END lam_req
   PIN lvl_data[0]
@@ -742,7 +742,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 4.992 235.872 5.016 ;
+        RECT  235.788 4.896 235.872 4.92 ;
     END
   END lvl_data[0]
   PIN lvl_data[10]
@@ -750,7 +750,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 6.24 235.872 6.264 ;
+        RECT  235.788 5.856 235.872 5.88 ;
     END
   END lvl_data[10]
   PIN lvl_data[11]
@@ -758,7 +758,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.568 235.872 5.592 ;
+        RECT  235.788 6.048 235.872 6.072 ;
     END
   END lvl_data[11]
   PIN lvl_data[12]
@@ -766,7 +766,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 6.144 235.872 6.168 ;
+        RECT  235.788 7.104 235.872 7.128 ;
     END
   END lvl_data[12]
   PIN lvl_data[13]
@@ -774,7 +774,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 7.776 235.872 7.8 ;
+        RECT  235.788 7.008 235.872 7.032 ;
     END
   END lvl_data[13]
   PIN lvl_data[14]
@@ -782,7 +782,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 7.968 235.872 7.992 ;
+        RECT  235.788 7.2 235.872 7.224 ;
     END
   END lvl_data[14]
   PIN lvl_data[15]
@@ -790,7 +790,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 7.296 235.872 7.32 ;
+        RECT  235.788 6.24 235.872 6.264 ;
     END
   END lvl_data[15]
   PIN lvl_data[1]
@@ -798,7 +798,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.184 235.872 5.208 ;
+        RECT  235.788 5.088 235.872 5.112 ;
     END
   END lvl_data[1]
   PIN lvl_data[2]
@@ -806,7 +806,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.088 235.872 5.112 ;
+        RECT  235.788 5.472 235.872 5.496 ;
     END
   END lvl_data[2]
   PIN lvl_data[3]
@@ -814,7 +814,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 6.336 235.872 6.36 ;
+        RECT  235.788 4.8 235.872 4.824 ;
     END
   END lvl_data[3]
   PIN lvl_data[4]
@@ -822,7 +822,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.28 235.872 5.304 ;
+        RECT  235.788 4.992 235.872 5.016 ;
     END
   END lvl_data[4]
   PIN lvl_data[5]
@@ -830,7 +830,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 6.432 235.872 6.456 ;
+        RECT  235.788 6.528 235.872 6.552 ;
     END
   END lvl_data[5]
   PIN lvl_data[6]
@@ -838,7 +838,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 7.104 235.872 7.128 ;
+        RECT  235.788 5.76 235.872 5.784 ;
     END
   END lvl_data[6]
   PIN lvl_data[7]
@@ -846,7 +846,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.472 235.872 5.496 ;
+        RECT  235.788 5.664 235.872 5.688 ;
     END
   END lvl_data[7]
   PIN lvl_data[8]
@@ -854,7 +854,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 5.856 235.872 5.88 ;
+        RECT  235.788 5.568 235.872 5.592 ;
     END
   END lvl_data[8]
   PIN lvl_data[9]
@@ -862,7 +862,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 6.912 235.872 6.936 ;
+        RECT  235.788 5.952 235.872 5.976 ;
     END
   END lvl_data[9]
   PIN lvl_first
@@ -870,7 +870,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 33.504 235.872 33.528 ;
+        RECT  235.788 31.68 235.872 31.704 ;
     END
   END lvl_first
   PIN lvl_last
@@ -878,7 +878,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 32.928 235.872 32.952 ;
+        RECT  235.788 30.624 235.872 30.648 ;
     END
   END lvl_last
   PIN lvl_valid
@@ -886,7 +886,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 31.2 235.872 31.224 ;
+        RECT  235.788 29.184 235.872 29.208 ;
     END
   END lvl_valid
   PIN pass_buf
@@ -894,7 +894,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 30.336 235.872 30.36 ;
+        RECT  235.788 29.088 235.872 29.112 ;
     END
   END pass_buf
   PIN pass_done
@@ -902,7 +902,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 29.664 235.872 29.688 ;
+        RECT  235.788 27.84 235.872 27.864 ;
     END
   END pass_done
   PIN pass_req
@@ -910,7 +910,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.608 235.872 28.632 ;
+        RECT  235.788 27.552 235.872 27.576 ;
     END
   END pass_req
   PIN pass_req_buf
@@ -918,7 +918,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.704 235.872 28.728 ;
+        RECT  235.788 27.264 235.872 27.288 ;
     END
   END pass_req_buf
   PIN proto_error
@@ -926,7 +926,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 26.88 235.872 26.904 ;
+        RECT  235.788 26.016 235.872 26.04 ;
     END
   END proto_error
   PIN rst_core_n
@@ -934,7 +934,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 28.896 235.872 28.92 ;
+        RECT  235.788 26.592 235.872 26.616 ;
     END
   END rst_core_n
   PIN scan_en
@@ -982,7 +982,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.376 235.872 41.4 ;
+        RECT  235.788 41.568 235.872 41.592 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -990,7 +990,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 42.24 235.872 42.264 ;
+        RECT  235.788 42.048 235.872 42.072 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -998,7 +998,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 42.336 235.872 42.36 ;
+        RECT  235.788 42.144 235.872 42.168 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1006,7 +1006,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.472 235.872 41.496 ;
+        RECT  235.788 39.168 235.872 39.192 ;
     END
   END scan_out[3]
   PIN tbl_data[0]
@@ -1014,7 +1014,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.936 235.872 39.96 ;
+        RECT  235.788 41.376 235.872 41.4 ;
     END
   END tbl_data[0]
   PIN tbl_data[10]
@@ -1022,7 +1022,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.568 235.872 41.592 ;
+        RECT  235.788 40.224 235.872 40.248 ;
     END
   END tbl_data[10]
   PIN tbl_data[11]
@@ -1030,7 +1030,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.184 235.872 41.208 ;
+        RECT  235.788 40.608 235.872 40.632 ;
     END
   END tbl_data[11]
   PIN tbl_data[12]
@@ -1038,7 +1038,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.512 235.872 40.536 ;
+        RECT  235.788 39.264 235.872 39.288 ;
     END
   END tbl_data[12]
   PIN tbl_data[13]
@@ -1046,7 +1046,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.744 235.872 39.768 ;
+        RECT  235.788 34.752 235.872 34.776 ;
     END
   END tbl_data[13]
   PIN tbl_data[14]
@@ -1054,7 +1054,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.168 235.872 39.192 ;
+        RECT  235.788 34.272 235.872 34.296 ;
     END
   END tbl_data[14]
   PIN tbl_data[15]
@@ -1070,7 +1070,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.84 235.872 39.864 ;
+        RECT  235.788 41.952 235.872 41.976 ;
     END
   END tbl_data[16]
   PIN tbl_data[17]
@@ -1086,7 +1086,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.856 235.872 41.88 ;
+        RECT  235.788 41.088 235.872 41.112 ;
     END
   END tbl_data[18]
   PIN tbl_data[19]
@@ -1094,7 +1094,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.28 235.872 41.304 ;
+        RECT  235.788 39.552 235.872 39.576 ;
     END
   END tbl_data[19]
   PIN tbl_data[1]
@@ -1102,7 +1102,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 42.144 235.872 42.168 ;
+        RECT  235.788 42.336 235.872 42.36 ;
     END
   END tbl_data[1]
   PIN tbl_data[20]
@@ -1110,7 +1110,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.32 235.872 40.344 ;
+        RECT  235.788 39.36 235.872 39.384 ;
     END
   END tbl_data[20]
   PIN tbl_data[21]
@@ -1118,7 +1118,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 40.224 235.872 40.248 ;
+        RECT  235.788 34.56 235.872 34.584 ;
     END
   END tbl_data[21]
   PIN tbl_data[22]
@@ -1126,7 +1126,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.36 235.872 39.384 ;
+        RECT  235.788 34.176 235.872 34.2 ;
     END
   END tbl_data[22]
   PIN tbl_data[23]
@@ -1142,7 +1142,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 42.048 235.872 42.072 ;
+        RECT  235.788 40.896 235.872 40.92 ;
     END
   END tbl_data[24]
   PIN tbl_data[25]
@@ -1150,7 +1150,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.952 235.872 41.976 ;
+        RECT  235.788 40.8 235.872 40.824 ;
     END
   END tbl_data[25]
   PIN tbl_data[26]
@@ -1158,7 +1158,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.664 235.872 41.688 ;
+        RECT  235.788 39.648 235.872 39.672 ;
     END
   END tbl_data[26]
   PIN tbl_data[27]
@@ -1166,7 +1166,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 41.088 235.872 41.112 ;
+        RECT  235.788 39.456 235.872 39.48 ;
     END
   END tbl_data[27]
   PIN tbl_data[28]
@@ -1174,7 +1174,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 35.712 235.872 35.736 ;
+        RECT  235.788 39.744 235.872 39.768 ;
     END
   END tbl_data[28]
   PIN tbl_data[29]
@@ -1182,7 +1182,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.592 235.872 38.616 ;
+        RECT  235.788 40.704 235.872 40.728 ;
     END
   END tbl_data[29]
   PIN tbl_data[2]
@@ -1190,7 +1190,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 39.072 235.872 39.096 ;
+        RECT  235.788 40.032 235.872 40.056 ;
     END
   END tbl_data[2]
   PIN tbl_data[30]
@@ -1198,7 +1198,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.632 235.872 37.656 ;
+        RECT  235.788 40.416 235.872 40.44 ;
     END
   END tbl_data[30]
   PIN tbl_data[31]
@@ -1214,7 +1214,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.976 235.872 39 ;
+        RECT  235.788 41.856 235.872 41.88 ;
     END
   END tbl_data[32]
   PIN tbl_data[33]
@@ -1222,7 +1222,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.88 235.872 38.904 ;
+        RECT  235.788 40.992 235.872 41.016 ;
     END
   END tbl_data[33]
   PIN tbl_data[34]
@@ -1230,7 +1230,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.4 235.872 38.424 ;
+        RECT  235.788 40.512 235.872 40.536 ;
     END
   END tbl_data[34]
   PIN tbl_data[35]
@@ -1238,7 +1238,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.304 235.872 38.328 ;
+        RECT  235.788 40.128 235.872 40.152 ;
     END
   END tbl_data[35]
   PIN tbl_data[36]
@@ -1246,7 +1246,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.688 235.872 38.712 ;
+        RECT  235.788 41.184 235.872 41.208 ;
     END
   END tbl_data[36]
   PIN tbl_data[37]
@@ -1254,7 +1254,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.208 235.872 38.232 ;
+        RECT  235.788 41.472 235.872 41.496 ;
     END
   END tbl_data[37]
   PIN tbl_data[38]
@@ -1262,7 +1262,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.44 235.872 37.464 ;
+        RECT  235.788 39.84 235.872 39.864 ;
     END
   END tbl_data[38]
   PIN tbl_data[39]
@@ -1278,7 +1278,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 35.424 235.872 35.448 ;
+        RECT  235.788 42.24 235.872 42.264 ;
     END
   END tbl_data[3]
   PIN tbl_data[40]
@@ -1286,7 +1286,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.112 235.872 38.136 ;
+        RECT  235.788 41.664 235.872 41.688 ;
     END
   END tbl_data[40]
   PIN tbl_data[41]
@@ -1294,7 +1294,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.92 235.872 37.944 ;
+        RECT  235.788 41.28 235.872 41.304 ;
     END
   END tbl_data[41]
   PIN tbl_data[42]
@@ -1302,7 +1302,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.536 235.872 37.56 ;
+        RECT  235.788 39.936 235.872 39.96 ;
     END
   END tbl_data[42]
   PIN tbl_data[43]
@@ -1310,7 +1310,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.344 235.872 37.368 ;
+        RECT  235.788 40.32 235.872 40.344 ;
     END
   END tbl_data[43]
   PIN tbl_data[44]
@@ -1318,7 +1318,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.784 235.872 38.808 ;
+        RECT  235.788 37.632 235.872 37.656 ;
     END
   END tbl_data[44]
   PIN tbl_data[45]
@@ -1326,7 +1326,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.728 235.872 37.752 ;
+        RECT  235.788 36.864 235.872 36.888 ;
     END
   END tbl_data[45]
   PIN tbl_data[46]
@@ -1334,7 +1334,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.96 235.872 36.984 ;
+        RECT  235.788 35.04 235.872 35.064 ;
     END
   END tbl_data[46]
   PIN tbl_data[47]
@@ -1350,7 +1350,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.248 235.872 37.272 ;
+        RECT  235.788 37.92 235.872 37.944 ;
     END
   END tbl_data[48]
   PIN tbl_data[49]
@@ -1358,7 +1358,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.152 235.872 37.176 ;
+        RECT  235.788 38.784 235.872 38.808 ;
     END
   END tbl_data[49]
   PIN tbl_data[4]
@@ -1366,7 +1366,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.056 235.872 37.08 ;
+        RECT  235.788 39.072 235.872 39.096 ;
     END
   END tbl_data[4]
   PIN tbl_data[50]
@@ -1374,7 +1374,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.864 235.872 36.888 ;
+        RECT  235.788 38.688 235.872 38.712 ;
     END
   END tbl_data[50]
   PIN tbl_data[51]
@@ -1382,7 +1382,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.768 235.872 36.792 ;
+        RECT  235.788 38.88 235.872 38.904 ;
     END
   END tbl_data[51]
   PIN tbl_data[52]
@@ -1390,7 +1390,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 37.824 235.872 37.848 ;
+        RECT  235.788 38.208 235.872 38.232 ;
     END
   END tbl_data[52]
   PIN tbl_data[53]
@@ -1398,7 +1398,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36 235.872 36.024 ;
+        RECT  235.788 37.056 235.872 37.08 ;
     END
   END tbl_data[53]
   PIN tbl_data[54]
@@ -1406,7 +1406,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.384 235.872 36.408 ;
+        RECT  235.788 34.944 235.872 34.968 ;
     END
   END tbl_data[54]
   PIN tbl_data[55]
@@ -1422,7 +1422,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.672 235.872 36.696 ;
+        RECT  235.788 38.592 235.872 38.616 ;
     END
   END tbl_data[56]
   PIN tbl_data[57]
@@ -1430,7 +1430,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.576 235.872 36.6 ;
+        RECT  235.788 38.496 235.872 38.52 ;
     END
   END tbl_data[57]
   PIN tbl_data[58]
@@ -1438,7 +1438,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.48 235.872 36.504 ;
+        RECT  235.788 38.4 235.872 38.424 ;
     END
   END tbl_data[58]
   PIN tbl_data[59]
@@ -1446,7 +1446,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.288 235.872 36.312 ;
+        RECT  235.788 38.976 235.872 39 ;
     END
   END tbl_data[59]
   PIN tbl_data[5]
@@ -1454,7 +1454,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 35.232 235.872 35.256 ;
+        RECT  235.788 38.304 235.872 38.328 ;
     END
   END tbl_data[5]
   PIN tbl_data[60]
@@ -1462,7 +1462,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.496 235.872 38.52 ;
+        RECT  235.788 38.016 235.872 38.04 ;
     END
   END tbl_data[60]
   PIN tbl_data[61]
@@ -1470,7 +1470,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.192 235.872 36.216 ;
+        RECT  235.788 37.44 235.872 37.464 ;
     END
   END tbl_data[61]
   PIN tbl_data[62]
@@ -1478,7 +1478,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 36.096 235.872 36.12 ;
+        RECT  235.788 34.848 235.872 34.872 ;
     END
   END tbl_data[62]
   PIN tbl_data[63]
@@ -1494,7 +1494,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 38.016 235.872 38.04 ;
+        RECT  235.788 38.112 235.872 38.136 ;
     END
   END tbl_data[6]
   PIN tbl_data[7]
@@ -1510,7 +1510,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 35.904 235.872 35.928 ;
+        RECT  235.788 37.824 235.872 37.848 ;
     END
   END tbl_data[8]
   PIN tbl_data[9]
@@ -1518,7 +1518,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 35.808 235.872 35.832 ;
+        RECT  235.788 37.728 235.872 37.752 ;
     END
   END tbl_data[9]
   PIN tbl_row[0]
@@ -1526,7 +1526,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.984 235.872 22.008 ;
+        RECT  235.788 24.288 235.872 24.312 ;
     END
   END tbl_row[0]
   PIN tbl_row[1]
@@ -1534,7 +1534,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.792 235.872 21.816 ;
+        RECT  235.788 24.192 235.872 24.216 ;
     END
   END tbl_row[1]
   PIN tbl_row[2]
@@ -1542,7 +1542,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 22.08 235.872 22.104 ;
+        RECT  235.788 23.232 235.872 23.256 ;
     END
   END tbl_row[2]
   PIN tbl_row[3]
@@ -1550,7 +1550,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 21.888 235.872 21.912 ;
+        RECT  235.788 23.328 235.872 23.352 ;
     END
   END tbl_row[3]
   PIN tbl_row[4]
@@ -1558,7 +1558,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 23.136 235.872 23.16 ;
+        RECT  235.788 22.272 235.872 22.296 ;
     END
   END tbl_row[4]
   PIN tbl_row[5]
@@ -1566,7 +1566,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 23.616 235.872 23.64 ;
+        RECT  235.788 22.176 235.872 22.2 ;
     END
   END tbl_row[5]
   PIN tbl_row[6]
@@ -1574,7 +1574,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 23.52 235.872 23.544 ;
+        RECT  235.788 22.08 235.872 22.104 ;
     END
   END tbl_row[6]
   PIN tbl_we
@@ -1582,7 +1582,7 @@ MACRO dq_engine
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  235.788 22.848 235.872 22.872 ;
+        RECT  235.788 21.888 235.872 21.912 ;
     END
   END tbl_we
   PIN VSS
@@ -1638,53 +1638,29 @@ MACRO dq_engine
      RECT  0 0 235.872 43.2 ;
     LAYER M5 ;
      RECT  0.54 0.54 235.332 42.66 ;
-     RECT  194.4 0.469 194.424 2.667 ;
-     RECT  193.872 0.277 193.896 3.347 ;
-     RECT  206.4 0.437 206.424 3.443 ;
-     RECT  194.112 0.325 194.136 4.163 ;
-     RECT  211.248 0.309 211.272 4.595 ;
-     RECT  193.536 0.517 193.56 4.843 ;
-     RECT  194.352 0.245 194.376 6.275 ;
-     RECT  129.264 0.437 129.288 8.003 ;
-     RECT  205.392 0.373 205.416 10.307 ;
-     RECT  160.416 0.309 160.44 14.195 ;
-     RECT  129.552 0.501 129.576 15.443 ;
-     RECT  216.672 0.245 216.696 16.019 ;
-     RECT  217.2 0.501 217.224 16.019 ;
-     RECT  139.92 0.373 139.944 24.563 ;
-     RECT  235.728 27.349 235.752 27.731 ;
-     RECT  235.728 28.693 235.752 29.099 ;
+     RECT  178.416 0.133 178.44 0.371 ;
+     RECT  182.4 0.277 182.424 0.467 ;
+     RECT  186.384 0.229 186.408 0.467 ;
+     RECT  203.76 0.517 203.784 15.587 ;
+     RECT  177.408 0.421 177.432 18.851 ;
+     RECT  235.728 27.061 235.752 27.395 ;
+     RECT  235.68 29.077 235.704 29.315 ;
+     RECT  235.824 27.349 235.848 32.099 ;
      RECT  234.288 0.517 234.408 32.423 ;
-     RECT  235.68 36.709 235.704 36.899 ;
-     RECT  235.728 37.429 235.752 37.571 ;
-     RECT  235.728 37.909 235.752 37.995 ;
-     RECT  235.728 38.101 235.752 38.187 ;
-     RECT  235.728 38.355 235.752 38.443 ;
-     RECT  235.728 38.547 235.752 38.635 ;
-     RECT  235.68 38.069 235.704 38.819 ;
-     RECT  235.68 39.061 235.704 39.251 ;
-     RECT  235.728 39.507 235.752 39.595 ;
-     RECT  235.68 39.477 235.704 39.683 ;
-     RECT  235.632 39.605 235.656 39.779 ;
-     RECT  235.584 39.445 235.608 39.851 ;
-     RECT  235.68 39.829 235.704 40.107 ;
-     RECT  235.728 40.021 235.752 40.235 ;
-     RECT  235.68 40.213 235.704 40.363 ;
-     RECT  235.728 40.405 235.752 40.491 ;
-     RECT  235.68 40.597 235.704 40.787 ;
-     RECT  235.536 40.885 235.56 40.979 ;
-     RECT  235.44 38.517 235.464 41.027 ;
-     RECT  235.728 41.043 235.752 41.131 ;
-     RECT  235.68 41.173 235.704 41.259 ;
-     RECT  235.632 40.933 235.656 41.334 ;
-     RECT  235.776 37.109 235.8 41.387 ;
-     RECT  235.68 41.333 235.704 41.421 ;
-     RECT  235.68 41.525 235.704 41.62 ;
-     RECT  235.728 41.619 235.752 41.707 ;
-     RECT  235.632 41.461 235.656 41.963 ;
-     RECT  235.68 41.797 235.704 42.004 ;
+     RECT  235.728 27.541 235.752 32.483 ;
+     RECT  235.776 29.269 235.8 33.635 ;
+     RECT  235.68 34.933 235.704 35.171 ;
+     RECT  235.776 35.125 235.8 37.571 ;
+     RECT  235.632 38.355 235.656 38.443 ;
+     RECT  235.728 39.349 235.752 39.531 ;
+     RECT  235.728 40.275 235.752 40.363 ;
+     RECT  235.68 37.525 235.704 41.075 ;
+     RECT  235.632 40.437 235.656 41.507 ;
+     RECT  235.728 41.525 235.752 41.613 ;
+     RECT  235.584 39.605 235.608 41.699 ;
+     RECT  235.728 41.781 235.752 41.891 ;
      RECT  235.728 42.003 235.752 42.091 ;
-     RECT  235.584 40.949 235.608 42.275 ;
+     RECT  235.68 41.89 235.704 42.179 ;
      RECT  0.78 0.517 0.9 42.683 ;
      RECT  6.18 0.517 6.3 42.683 ;
      RECT  11.58 0.517 11.7 42.683 ;
@@ -1729,39 +1705,19 @@ MACRO dq_engine
      RECT  222.18 0.909 222.3 42.683 ;
      RECT  227.58 0.909 227.7 42.683 ;
      RECT  232.98 0.909 233.1 42.683 ;
+     RECT  229.92 41.029 229.944 42.755 ;
+     RECT  231.264 37.522 231.288 42.899 ;
     LAYER M6 ;
      RECT  0.54 0.54 235.332 42.66 ;
-     RECT  139.909 0.384 205.427 0.416 ;
-     RECT  129.253 0.448 206.435 0.48 ;
-     RECT  160.405 0.32 211.283 0.352 ;
-     RECT  194.341 0.256 216.707 0.288 ;
-     RECT  129.541 0.512 217.235 0.544 ;
-     RECT  232.741 38.528 235.475 38.56 ;
-     RECT  223.381 40.896 235.571 40.928 ;
-     RECT  228.757 39.808 235.619 39.84 ;
-     RECT  230.869 40.96 235.619 40.992 ;
-     RECT  228.661 39.616 235.667 39.648 ;
-     RECT  141.061 41.92 235.667 41.952 ;
-     RECT  224.917 38.08 235.715 38.112 ;
-     RECT  228.805 39.488 235.715 39.52 ;
-     RECT  223.381 40.064 235.715 40.096 ;
-     RECT  223.477 40.32 235.715 40.352 ;
-     RECT  230.389 41.216 235.715 41.248 ;
-     RECT  227.413 41.536 235.715 41.568 ;
-     RECT  123.061 29.056 235.763 29.088 ;
-     RECT  230.869 37.44 235.763 37.472 ;
-     RECT  224.485 37.952 235.763 37.984 ;
-     RECT  224.533 38.144 235.763 38.176 ;
-     RECT  225.157 38.4 235.763 38.432 ;
-     RECT  226.213 38.592 235.763 38.624 ;
-     RECT  224.437 39.552 235.763 39.584 ;
-     RECT  225.685 40.192 235.763 40.224 ;
-     RECT  228.661 40.448 235.763 40.48 ;
-     RECT  223.381 41.088 235.763 41.12 ;
-     RECT  223.381 41.664 235.763 41.696 ;
-     RECT  222.805 42.048 235.763 42.08 ;
-     RECT  232.789 37.12 235.811 37.152 ;
-     RECT  235.669 41.344 235.811 41.376 ;
+     RECT  233.557 39.616 235.619 39.648 ;
+     RECT  232.021 38.4 235.667 38.432 ;
+     RECT  225.637 40.448 235.667 40.48 ;
+     RECT  163.573 41.92 235.715 41.952 ;
+     RECT  226.837 39.488 235.763 39.52 ;
+     RECT  225.685 40.32 235.763 40.352 ;
+     RECT  62.725 41.536 235.763 41.568 ;
+     RECT  231.685 41.792 235.763 41.824 ;
+     RECT  102.037 42.048 235.763 42.08 ;
   END
 END dq_engine
 END LIBRARY
