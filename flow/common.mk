@@ -79,6 +79,9 @@ export ECO_SETUP_MARGIN = 5
 # Drivers over this slew get a faster twin: Liberty's 320 ps less 10% for the
 # difference between this extraction and sign-off's.
 export ECO_MAX_SLEW = 288
+# A driver still over that slew with no faster twin gets a repeater of this
+# master half way to its loads, in the hold-buffer step (run R35)
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # Power recovery after the timing ECO: rounds of slower twins for the data cells
 # with more setup slack than each guard (ps), and no path left under the margin.

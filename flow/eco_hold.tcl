@@ -1,13 +1,19 @@
-# Hold buffers on the routed database, after the timing ECO's twins
+# Hold buffers and slew repeaters on the routed database, after the timing
+# ECO's twins
 #
 # The timing ECO lists the hold misses under ECO_HOLD_MARGIN that no slower
-# twin could lift (flow/eco_timing.tcl). Each gets one buffer of the slowest
-# flavour ahead of its endpoint pin, placed at the endpoint's cell with only the
-# new cells legalized, and only the two nets of each buffer routed again, with
+# twin could lift, and the drivers whose pins stay over ECO_MAX_SLEW with no
+# faster twin left (flow/eco_timing.tcl). Each hold miss gets one buffer of the
+# slowest flavour ahead of its endpoint pin, placed at the endpoint's cell.
+# Each such driver gets one repeater (ECO_SLEW_BUFFER) half way between it and
+# the centre of its loads, which move to the repeater, so that each half of the
+# long net carries about a quarter of its wire's RC delay. Only the new cells
+# are legalized, and only the two nets of each new cell are routed again, with
 # the tree's non-default rule off the other nets (flow/eco_route.tcl). The
 # database is then extracted, and the worst slacks at both corners are printed
-# with every listed endpoint's hold slack. With nothing listed, the database and
-# the extraction pass through unchanged.
+# with every listed endpoint's hold slack and the pins still over the slew
+# margin. With nothing listed, the database and the extraction pass through
+# unchanged.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -15,18 +21,22 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] eco_route.tcl]
 
 set ends {}
+set drivers {}
 set listing [open $::env(DQ_ECO_HOLD)]
 foreach line [split [read $listing] "\n"] {
   if { [llength $line] == 2 } {
     lappend ends [lindex $line 0]
+  } elseif { [llength $line] == 3 && [lindex $line 0] eq "slew" } {
+    lappend drivers [lindex $line 1]
   } elseif { [string trim $line] ne "" } {
     utl::error FLW 970 "eco hold: unreadable line '$line' in $::env(DQ_ECO_HOLD)"
   }
 }
 close $listing
 puts "eco hold: [llength $ends] endpoints listed"
+puts "eco hold: [llength $drivers] drivers listed for a repeater"
 
-if { [llength $ends] == 0 } {
+if { [llength $ends] == 0 && [llength $drivers] == 0 } {
   file copy -force $::env(DQ_ECO_INPUT) $::env(DQ_ECO_OUTPUT)
   file copy -force $::env(DQ_ECO_SPEF) $::env(DQ_ECO_SPEF_OUT)
   # file copy keeps the old dates, which are older than this stage's stamp
@@ -42,6 +52,25 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set master [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
 if { $master eq "NULL" } {
   utl::error FLW 971 "eco hold: no master $::env(ECO_HOLD_BUFFER)"
+}
+set repeater_master [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)]
+if { $repeater_master eq "NULL" } {
+  utl::error FLW 975 "eco hold: no master $::env(ECO_SLEW_BUFFER)"
+}
+
+# an instance pin by its full name, split at the last separator
+proc dq_iterm {block full} {
+  set cut [string last "/" $full]
+  set name [string range $full 0 [expr { $cut - 1 }]]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    # the database keeps a flattened name's brackets escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if { $inst eq "NULL" } {
+    return "NULL"
+  }
+  return [$inst findITerm [string range $full [expr { $cut + 1 }] end]]
 }
 
 remove_fillers
@@ -81,6 +110,51 @@ foreach end $ends {
   lappend added $buffer
   lappend touched $net $output
   puts "eco hold: hold_eco_$index ($::env(ECO_HOLD_BUFFER)) ahead of $end on [$net getName]"
+}
+
+set index 0
+foreach driver $drivers {
+  set source [dq_iterm $block $driver]
+  if { $source eq "NULL" || [$source getNet] eq "NULL" } {
+    utl::error FLW 976 "eco hold: no connected driver pin $driver"
+  }
+  set net [$source getNet]
+  if { [llength [$net getBTerms]] != 0 } {
+    utl::error FLW 977 "eco hold: the net of $driver reaches a port, so it gets no repeater"
+  }
+  set loads {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  if { [llength $loads] == 0 } {
+    utl::error FLW 978 "eco hold: $driver drives no load"
+  }
+  lassign [[$source getInst] getLocation] x y
+  set x [expr { round(($x + $sum_x / double([llength $loads])) / 2.0) }]
+  set y [expr { round(($y + $sum_y / double([llength $loads])) / 2.0) }]
+  while { [$block findInst "slew_eco_$index"] ne "NULL" || [$block findNet "slew_eco_net_$index"] ne "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $block $repeater_master "slew_eco_$index"]
+  set output [odb::dbNet_create $block "slew_eco_net_$index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  lappend touched $net $output
+  puts "eco hold: slew_eco_$index ($::env(ECO_SLEW_BUFFER)) after $driver, [llength $loads] loads moved to it"
 }
 
 set locked {}
@@ -139,3 +213,7 @@ foreach end $ends {
   set pin [get_pins [string map {[ \\[ ] \\]} $end]]
   puts [format "eco hold: %s hold slack %s ps" $end [get_property $pin slack_min]]
 }
+puts "eco hold: pins over $::env(ECO_MAX_SLEW) ps of slew"
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+report_check_types -max_slew -violators -digits 1
+set_max_transition 100000 [current_design]

@@ -4,10 +4,11 @@
 # threshold implant (their LEF and GDS compared alike), so a swap keeps the
 # routing as it is and needs no router. Drivers near the slew limit and setup
 # misses get faster twins, hold misses slower twins on their data path, and no
-# cell is added or moved. Hold misses that no twin lifts are listed for the
-# hold buffers of flow/eco_hold.tcl. This session only chooses the swaps: in it the tools' database callbacks destroy
-# the wires of every net on a swapped cell, so flow/eco_apply.py makes them on
-# the routed database in a plain odb session.
+# cell is added or moved. Hold misses that no twin lifts, and slew misses whose
+# driver has no faster twin, are listed for the buffers of flow/eco_hold.tcl.
+# This session only chooses the swaps: in it the tools' database callbacks
+# destroy the wires of every net on a swapped cell, so flow/eco_apply.py makes
+# them on the routed database in a plain odb session.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -106,7 +107,46 @@ for { set round 1 } { $round <= 2 } { incr round } {
 puts "eco timing: [dict size $sped] drivers sped up for slew"
 set slews [dq_report_slews]
 puts $slews
+# A driver still over the limit has no faster twin, and its slew comes from a
+# long net (run R35: a BUFx5 of SLVT 120 um east of its ten loads, 329 ps at
+# SS in sign-off). It is listed for a repeater half way to its loads.
+set repeaters [dict create]
+foreach line [split $slews "\n"] {
+  if { ![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name slew] } {
+    continue
+  }
+  set pin [dq_drivers [string map {\\ ""} $pin_name]]
+  if { [llength $pin] != 1 } {
+    continue
+  }
+  set driver [dq_key [get_full_name $pin]]
+  if { ![dict exists $repeaters $driver] } {
+    dict set repeaters $driver $slew
+    puts "eco timing: slew $pin_name $slew ps is left for a repeater on $driver"
+  }
+}
 set_max_transition 100000 [current_design]
+
+# Setup misses at a clock gate's enable: the gate gets its faster twin, whose
+# setup time at SS is about 8 ps shorter (run R35: coef_ctx into the lane's
+# port gate missed by 7.6 ps with every data cell on its path already SLVT).
+# This comes before the hold rounds, which then see the gate's new clock.
+set gates 0
+set ends [dq_report -path_delay max -format end -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $setup_margin -digits 2]
+foreach line [split $ends "\n"] {
+  if { ![regexp {^(\S+)/ENA \((ICG\S+)\)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> gate master slack] } {
+    continue
+  }
+  set twin [dq_twin $master faster]
+  if { $twin eq "" } {
+    continue
+  }
+  puts [format "eco timing: setup %s/ENA %s ps, %s to %s" $gate $slack $gate $twin]
+  replace_cell [get_cells [dq_escape [dq_key $gate]]] $twin
+  incr gates
+}
+puts "eco timing: $gates clock gates sped up for setup"
 
 # hold: on each path under the margin, the driver with the most setup slack
 # gets its slower twin, one cell a path and round
@@ -205,6 +245,9 @@ foreach line [split $ends "\n"] {
     puts $held "[dq_key $endpoint] $slack"
     puts "eco timing: hold $endpoint $slack ps is left for a buffer"
   }
+}
+dict for {driver slew} $repeaters {
+  puts $held "slew $driver $slew"
 }
 close $held
 
