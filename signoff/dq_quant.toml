@@ -51,8 +51,8 @@ plusargs = ["+test=workload", "+test=idle", "+test=one_engine", "+test=reset_cor
 [power]
 workload = "test=workload"
 # Each engine draws its own full-load power, ring macros included, from its
-# sign-off run R31 (power_mw 14.651).
-macro_mw.dq_engine = 14.651
+# sign-off run R35 (power_mw 14.673).
+macro_mw.dq_engine = 14.673
 
 # memories
 [[macro]]
