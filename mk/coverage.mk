@@ -45,7 +45,9 @@ xcheck-broken: $(XCHECK_DIR)/rtl.vvp ## the four-state check must fail when the 
 	else echo "xcheck-broken: expected a failure on unknown control outputs, got exit $$status"; exit 1; fi
 
 # The same bench on the synthesized netlists, with cell models that Yosys writes from
-# the kit's Liberty. The clock gate has no function there and comes from tb/cells.
+# the kit's Liberty. The clock gate has no function there and comes from tb/cells;
+# its other sizes and flavours (the timing ECO gives a clock gate its SLVT twin,
+# R35) are wrappers of it that tb/gate/cell_models.py writes, as for gatesim.
 # lvl_data is not judged at this level. Flops without reset (the context write address,
 # the path costs of dead states) feed reconvergent gates, which stay X in four-state
 # simulation where the RTL masks them, so every level reads X.
@@ -53,11 +55,15 @@ XCHECK_TOP_NETLIST ?= $(BUILD)/dq_quant/synth.v
 XCHECK_ENGINE_NETLIST ?= $(BUILD)/dq_engine/synth.v
 XCHECK_CELL_GROUPS := AO OA INVBUF SIMPLE SEQ
 
-$(XCHECK_DIR)/cells.v:
+XCHECK_CELL_LIBS = $(foreach group,$(XCHECK_CELL_GROUPS),$(foreach flavor,LVT RVT SLVT,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_2*.lib*)))
+
+$(XCHECK_DIR)/cells.v: tb/gate/cell_models.py
 	mkdir -p $(XCHECK_DIR)
-	yosys -q -l $(XCHECK_DIR)/cells.log -p "$(foreach group,$(XCHECK_CELL_GROUPS),$(foreach flavor,LVT RVT SLVT,\
-		read_liberty -ignore_miss_func $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_TT_nldm_2*.lib*);)) \
-		write_verilog -noattr $@"
+	yosys -q -l $(XCHECK_DIR)/cells.log -p "$(foreach lib,$(XCHECK_CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+		write_verilog -noattr $@.raw"
+	$(PYTHON) tb/gate/cell_models.py $@.raw --liberty $(XCHECK_CELL_LIBS) --output $@
+	rm $@.raw
 
 # $(call xcheck_netlists,NAME,TOP,ENGINE,PLUSARGS) builds the bench on two netlists and runs it
 xcheck_netlists = for netlist in $(2) $(3); do \
