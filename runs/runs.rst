@@ -7,9 +7,8 @@ something has a record in this folder.
 
 ``signoff.csv`` holds the main figures of the recorded sign-off runs, against
 which every later run is compared within 2%. It is written by
-``signoff run --record`` and never by hand. The engine's rows come from the
-passing ``--record`` run of R32 (R33 repeated its figures), the top's from
-that of R34.
+``signoff run --record`` and never by hand. Both levels' rows come from the
+passing ``--record`` runs of R35.
 
 .. list-table::
    :header-rows: 1
@@ -498,3 +497,25 @@ that of R34.
      - 0
      - 1,761 (top's own cells)
      - r34_engine_model_wires.rst
+   * - R35
+     - dq_engine
+     - 57c978d (the lane input of 9fa793d) from synthesis, then b47d2ee from the timing ECO on, in the working copy's build folder
+     - GDS; first build SIGNOFF FAIL on setup (-2.68 ps, ``coef_ctx`` into the port gate) and slew (329.3 ps); after the clock-gate twin and the slew repeater SIGNOFF PASS plain, with ``--release`` and with ``--record``
+     - +4.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 5,726 (cells)
+     - r35_pass_request.rst
+   * - R35
+     - dq_quant
+     - 46ad641's flow (the top at d3c783c) on the committed views of R35's engine, from the clock tree on, in the working copy's build folder
+     - GDS; SIGNOFF PASS with ``--record``, FAIL with ``--release`` on the mutants alone; project checks pass; block cells 38.819 mW at full load, 11.1% under R21
+     - +17.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,750 (top's own cells)
+     - r35_pass_request.rst

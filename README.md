@@ -16,13 +16,50 @@ report in `doc/power.rst` and the chip integration notes in
 
 ## Status
 
+Release 1.2 is commit `46ad641`, with the documents that follow it. It
+carries one change of function from release 1.1: a lane asks for a context
+pass as soon as a block's first word waits for its buffer, whatever its
+engine still holds of its previous block, so one pass serves every lane that
+waits for that buffer (Adularia-DQ interface specification, Where requests
+meet, and the Engine boundary table; commit `9fa793d`). The main bench's
+`test=context` checks it and failed before the change. Both levels were
+built again on it in the working copy's build folder on 14 threads (R35),
+with two new ECO steps on the routed database that the rebuilt engine needed
+(commit `b47d2ee`): a clock gate whose enable misses setup gets its faster
+twin, and a driver left over the slew limit with no faster twin gets a
+repeater half way to its loads. The engine was built from synthesis and
+then again from its timing ECO; the top was built on the engine's first
+views through placement (the LEF did not change) and from its clock tree on
+the committed views. No single build from nothing has been run at
+`46ad641`. On R35's databases:
+
+- `signoff run` gives SIGNOFF PASS on the engine (28 checks) and on the
+  top (29 checks, `levels` among them). `runs/signoff.csv` holds the
+  figures of both levels' `--record` runs of R35.
+- `signoff run --release` gives SIGNOFF PASS on the engine (28 checks).
+  On the top it fails on the mutants alone, 23 of 30 on the main bench
+  against 26, with the same survivors as releases 1.0.1 and 1.1, a listed
+  miss.
+- The project's own checks pass: floorplan rules, SLVT share and gated
+  flops (`make check-final`), flat timing in both modes (`make
+  flat-timing`), scan shift through every chain (`make scan-sim`), the
+  power ratios and the four-state run (`make xcheck-final`, after its cell
+  models gained the clock gate's SLVT twin, commit `46ad641`).
+- Standard-cell power at full load, from gate-level activity of the workload
+  at TT (`make power-ratios`), is 38.82 mW, 11.1% under R21's 43.69 mW
+  against the target of at least 10%. `doc/power.rst` gives it by level and
+  group, against release 1.0.1.
+- `make views` and `make check-views` were not run on R35's databases, and
+  the chip integration notes still give release 1.1's figures (R34).
+
 Release 1.0.1 is commit `15ce34c`, with the documents that follow it. It was
 built from a clean clone (run R25), and both levels are signed off there.
 Release 1.0 (commit `cd77056`, R21) stays buildable from its commit.
 
 Release 1.1, standard-cell power recovery at the same clock, die and
 function, is commit `6ec430b`, with the documents that follow it. Its RTL is
-still that of release 1.0.1. It was built from a clean clone in two steps. A
+still that of release 1.0.1, whose lanes can miss a pass that another lane
+started (fixed in release 1.2). It was built from a clean clone in two steps. A
 clone of `7f11dfd` (the flow of R32) built both levels from nothing with
 `make signoff RELEASE=1 THREADS=14 SIGNOFF_JOBS=4` in 2 hours 53 minutes
 (R33). It repeated R32's figures exactly, but the top's runs failed on
@@ -34,9 +71,9 @@ ones) and the top from its clock tree on, and ran every sign-off run and
 project check (R34, 1 hour 42 minutes). On R34's databases:
 
 - `signoff run` gives SIGNOFF PASS on the engine (28 checks) and on the
-  top (30 checks, `levels` among them). `runs/signoff.csv` holds the
-  figures of the `--record` runs of R32's engine and R34's top, which the
-  clean clone repeated exactly.
+  top (30 checks, `levels` among them). The `--record` runs of R32's
+  engine and R34's top, which the clean clone repeated exactly, were then
+  the rows of `runs/signoff.csv` (R35's since).
 - `signoff run --release` gives SIGNOFF PASS on the engine (28 checks).
   On the top it fails on the mutants alone, as release 1.0.1's did: a
   release counts the main bench without the clock-gate rules, which catches
@@ -66,41 +103,41 @@ off the nets that they do not route again, so that each ECO route on the
 engine takes minutes where it took 40 to 45, the top is built on the final
 engine's views as committed in `views/dq_engine`, beside the engine (R32),
 the engine's models add each output net's resistance, and `make signoff`
-runs the engine's sign-off before the top's (R34). The figures below are
-R34's, from the clean clone's build; the engine's are those of R32, R33 and
-R34 alike.
+runs the engine's sign-off before the top's (R34). Release 1.2 adds the
+clock-gate twin and the slew repeater to the ECOs (R35). The figures below
+are R35's.
 
 ![Routed dq_quant: four engines west, the shared column east](doc/layout.png)
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, setup | 850 MHz (1.176 ns) at SS | engine +8.46 ps; top +22.6 ps | R34 |
-| hold | 0 at every corner | engine +5.02 ps at FF, +7.07 ps at SS; top +5.13 ps at FF, +17.1 ps at SS | R34 |
-| throughput | at least 3.4 G coefficients/s | 3.4014 | R34, bench `test=workload` |
-| sustained rate, two CTUs with a switch | at least 3.0 | 3.1645 | R34, bench `test=workload` |
+| core clock, setup | 850 MHz (1.176 ns) at SS | engine +4.27 ps; top +17.3 ps | R35 |
+| hold | 0 at every corner | engine +5.18 ps at FF, +7.54 ps at SS; top +5.05 ps at FF, +12.9 ps at SS | R35 |
+| throughput | at least 3.4 G coefficients/s | 3.4014 | R35, bench `test=workload` |
+| sustained rate, two CTUs with a switch | at least 3.0 | 3.1673 | R35, bench `test=workload` |
 | latency, every coefficient | at most 108 cycles, constant | 72 to 72 | every bench run |
-| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01); sign-off's bound for one engine is 48,000 cells, which is not the requirement's figure | 32,093 logic cells (42,261 placed) | R32 |
-| shared part size | 16,000 cells planned | 11,227 logic cells (14,024 placed) | R32 |
-| block size | about 48,000 placed cells in all (the requirement: about 10,000 an engine and 8,000 shared) | about 183,000 placed cells (4 x 42,261 + 14,024 = 183,068): a listed miss | R32 |
-| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R34 |
-| utilization | 53% planned for the block | engine 62.4% final; block 59.2% final | R34, `make check-final` |
-| SLVT share | at most 35% of cells | 6.0% (engine), 0.4% (top), final | R34, `make check-final` |
-| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R34, `make check-final` |
-| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 509.3 ps at SS, skew 105.3 ps, slew 54.2 ps, port skew 55.0 ps | R34 (the engine of R32) |
-| top clock | the same bars | latency 648.2 ps at SS, skew 82.7 ps, slew 48.6 ps, port skew 22.1 ps | R34 |
-| slew and capacitance | Liberty limits, 320 ps | worst 282.8 ps (engine) and 285.8 ps (top) at SS, none over; every switching port buffered | R34 |
-| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.96 mW, 10.8% under (release 1.0.1: 43.74 mW) | R34, `make power-ratios` |
-| power, workload, TT | | engine 14.65 mW (8.44 mW in the ring macros); block 68.63 mW in sign-off's estimate, which charges each engine 14.65 mW; 81.39 mW from the block's gate-level activity | R34 |
-| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at 14.65 mW | R34 |
-| DRC, LVS | clean | clean at both levels | R34 |
-| routing | no router marker | 0 at both levels | R34 |
-| flat timing, both modes | 0 at SS and FF | setup +8.46 ps at SS (the engine's own path); hold +10.56 ps at SS, +5.02 ps at FF | R34, `make flat-timing` |
-| scan chains | shift through every chain | all 19 chains of the block pass | R34, `make scan-sim` |
-| idle power | at most 15% of full load | 9.55% of standard-cell power, 11.78% of all power | R34, `make power-ratios` |
-| one engine busy | at most 40% of full load | 30.02% of standard-cell power, 32.81% of all power | R34, `make power-ratios` |
-| line and branch coverage | 90% | 100% and 100% at both levels | R34 |
-| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R34 |
-| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R34 |
+| engine size | 32,000 cells planned (the first synthesis at 24 context classes, R01); sign-off's bound for one engine is 48,000 cells, which is not the requirement's figure | 32,421 logic cells (42,871 placed) | R35 |
+| shared part size | 16,000 cells planned | 11,227 logic cells (14,004 placed) | R35 |
+| block size | about 48,000 placed cells in all (the requirement: about 10,000 an engine and 8,000 shared) | about 185,000 placed cells (4 x 42,871 + 14,004 = 185,488), 140,911 logic cells: a listed miss | R35 |
+| die area, top | at most 49,200 um2 | 49,123 um2 (277.344 x 177.12 um), as in release 1.0.1 | R35 |
+| utilization | 53% planned for the block | engine 63.0% final (sign-off's figure); block 59.8% final | R35, `make check-final` and sign-off |
+| SLVT share | at most 35% of cells | 6.5% (engine), 0.3% (top), final | R35, `make check-final` |
+| gated flops | at least 90% | 99.5% (20,330 of 20,431) | R35, `make check-final` |
+| engine clock | slew at most 60 ps at TT, port registers within 58.8 ps of the mean | latency 574.9 ps at SS, skew 123.8 ps, slew 55.4 ps, port skew 48.0 ps | R35 |
+| top clock | the same bars | latency 662.5 ps at SS, skew 97.7 ps, slew 46.2 ps, port skew 44.9 ps | R35 |
+| slew and capacitance | Liberty limits, 320 ps | worst 284.1 ps (engine) and 286.9 ps (top) at SS, none over; every switching port buffered | R35 |
+| standard-cell power, full load, TT | at least 10% under R21's 43.69 mW, so at most 39.32 mW | 38.82 mW, 11.1% under (release 1.0.1: 43.74 mW) | R35, `make power-ratios` |
+| power, workload, TT | | engine 14.67 mW (8.44 mW in the ring macros); block 68.60 mW in sign-off's estimate, which charges each engine 14.673 mW; 81.24 mW from the block's gate-level activity | R35 |
+| static IR drop | 1.5% per level, 3% in all | engine 0.91%; top 1.01% with each engine loaded at 14.673 mW | R35 |
+| DRC, LVS | clean | clean at both levels | R35 |
+| routing | no router marker | 0 at both levels | R35 |
+| flat timing, both modes | 0 at SS and FF | setup +4.77 ps at SS (the engine's own path, `coef_ctx` into the port gate); hold +12.90 ps at SS, +5.05 ps at FF; lane inputs +41.6 ps (`coef_ctx` into engine 2) | R35, `make flat-timing` |
+| scan chains | shift through every chain | all 19 chains of the block pass | R35, `make scan-sim` |
+| idle power | at most 15% of full load | 9.92% of standard-cell power, 11.96% of all power | R35, `make power-ratios` |
+| one engine busy | at most 40% of full load | 30.21% of standard-cell power, 32.90% of all power | R35, `make power-ratios` |
+| line and branch coverage | 90% | 100% and 100% at both levels | R35 |
+| mutants, engine | 26 of 30 and 14 of 20 | passes (87% and 90%), also at the release | R35 |
+| mutants, top | 26 of 30 and 14 of 20 | 27 of 30 and 20 of 20; the main bench alone, which binds at a release, 23 of 30 (a listed miss) | R35 |
 
 ## Closed and open
 
@@ -124,18 +161,21 @@ checkout, CI, and release 1.1's power target on R31's signed-off build
 (R26 to R31): the chains stitched after placement, the engine's new tree,
 the timing ECO's slew give-back, the hold-buffer step and the power ECO,
 ECO routes of minutes with the top built beside the engine on its
-committed views (R32), and release 1.1's build from a clean clone (R33, R34).
+committed views (R32), release 1.1's build from a clean clone (R33, R34),
+and in release 1.2 the lane's pass request with both levels rebuilt and
+signed off on it, with the clock-gate twin and the slew repeater among the
+routed ECOs (R35).
 
 Open:
 
 - The top's release bar on mutants: 23 of 30 on the main bench against 26,
   tried three ways (R17, R22, R23), and the same seven survivors in the
-  release runs of R25, R31, R32, R33 and R34. The survivors change no output
+  release runs of R25, R31, R32, R33, R34 and R35. The survivors change no output
   at the ports (R22). Patience 3, 12 and 48 gave the same verdicts, since
   every survivor's proof runs under a fixed 20-second CPU limit whatever the
   setting, and assertions in the RTL never reach the mutant runs, whose read
   drops them (R23). The main bench is locked, so no test can be added to it.
-- The block's size: about 183,000 placed cells (4 x 42,261 + 14,024, R32)
+- The block's size: about 185,000 placed cells (4 x 42,871 + 14,004, R35)
   against the requirement's about 48,000 placed cells in all, a listed miss.
   At 24 context classes, the smallest accepted, one engine is about 32,000
   logic cells (R01). Sign-off's bound of 48,000 cells is for one engine.
@@ -145,10 +185,11 @@ Open:
   the external load (Chip integration, Views; the engine's since R34), which
   reads a little late on a long net: the engine's `pass_req_buf` is 7.65 ps
   later on its SS model than on its netlist, 0.35 ps inside the 8 ps bar of
-  `make check-views` (R34).
+  `make check-views` (R34). `make views` and `make check-views` were not
+  run on R35's databases.
 - The top's clock skew moves between builds with the same scripts (55.7 ps in
   R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25, 80.7 ps in R31, 82.7
-  ps in R34). The engine abstract moves the tree stage's own skew by about 10
+  ps in R34, 97.7 ps in R35). The engine abstract moves the tree stage's own skew by about 10
   ps, and no single step was found (R24).
 - The router's standalone checker reads 66 markers along the engines' east
   edges on R24's routed top. Looked up in the merged GDS, none is a fault:
@@ -167,23 +208,31 @@ Open:
   specification and needs a design review first. Release 1.1 met its power
   target without it, and it is not started. Size recovery after routing
   (which moves cells) is not done either.
-- Release 1.1's clean build came in two steps in one clone (R33 from
-  nothing at `7f11dfd`, R34 at `6ec430b` rebuilding what the changes reach),
-  not in one from nothing at `6ec430b`. A build from nothing at one commit
-  takes about three hours on 14 threads (R33).
-- The chip integration notes give R34's figures, except the capture tree
-  that a plain setup arc on `cfg_addr` would count (about 645 ps at SS, R24),
-  which needs a session of its own (Chip integration, Views).
-  `make check-views-broken` was not run on R34's views.
-- The engine's detailed route spends its last pass, 15.9 minutes, on 13
-  violations: a spot near (49.6, 29.2) um and three 3 nm shorts on M3 at x =
-  49.59, 65.79 and 87.39 um, 21.6 um apart (R32, R33). Their cause was not
-  looked into.
-- The clock ECO of the top reads 61.5 ps of slew at TT at the input of one
-  dummy load (`clkload20/A`), over the 60 ps bar; sign-off's clock check
-  reads the clock slew at the registers, 48.6 ps (R34).
-- The top's sign-off configuration charges each engine 14.651 mW (R31's
-  figure); the engine's own run reads 14.653 mW (R32).
+- Release 1.2 was built in steps in the working copy's build folder (R35),
+  not from nothing in a clean clone; release 1.1's clean build also came in
+  two steps (R33, R34). A build from nothing at one commit takes about three
+  hours on 14 threads (R33).
+- The engine's clock latency at SS rose from 509.3 ps (R32) to 574.9 ps and
+  its skew from 105.3 to 123.8 ps in R35's rebuild, within every bar. The
+  cause was not looked into.
+- The chip integration notes give release 1.1's figures (R34), not R35's,
+  and the capture tree that a plain setup arc on `cfg_addr` would count
+  (about 645 ps at SS) is still R24's (Chip integration, Views).
+  `make check-views-broken` was not run on R34's or R35's views.
+- The engine's detailed route spent its last pass, 15.9 minutes, on 13
+  violations in R32 and R33: a spot near (49.6, 29.2) um and three 3 nm
+  shorts on M3. Their cause was not looked into. R35's route, on a new
+  netlist, ended with passes of 3, 3 and 0 violations in 56 minutes.
+- The clock ECO of the top read 61.5 ps of slew at TT at the input of one
+  dummy load (`clkload20/A`) in R34, over the 60 ps bar; in R35 its worst
+  clock pin reads 55.0 ps (`clkload4/A`). Sign-off's clock check reads the
+  clock slew at the registers, 46.2 ps in R35.
+- The slew repeater of the ECO goes half way between driver and loads on a
+  straight line and is then legalized; it does not look at the routed path
+  or at blockages. The top's repeater of R35 (`u_engine3/scan_in[0]`, 289.4
+  ps in the flow's extraction) was then given its RVT twin by the power ECO.
+- The ECO steps on the routed database run only in `make signoff` and the
+  flow's final stages, not in CI.
 
 ## Tools
 
