@@ -176,7 +176,13 @@ one engine busy  11.728      30.21%        26.732      32.90%        40%
 
 Standard-cell power at full load is 38.82 mW, 11.1% under R21's 43.69 mW.
 ``doc/power.rst`` was written from these runs (``make power-report
-POWER_RUN=R35 POWER_COMMIT=46ad641``). ``make views`` and ``make
-check-views`` were not run on these databases.
+POWER_RUN=R35 POWER_COMMIT=46ad641``).
+
+``make check-views`` (at the lowest priority beside CI) failed on one item:
+the top's SS model reads ``cfg_rdata[11]`` with +3427.20 ps of slack against
++3435.33 ps on its netlist, 8.13 ps over against a bar of 8 ps. The view
+rules, plain ``sta`` on each delivered SDC (``func`` at SS: setup +17.30 ps,
+hold +12.90 ps) and the other three models (370 ports of the engine at SS and
+FF, 743 of the top at FF) pass. It is listed and not examined further.
 
 .. image:: r35_top_routed.png

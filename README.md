@@ -49,8 +49,13 @@ the committed views. No single build from nothing has been run at
   at TT (`make power-ratios`), is 38.82 mW, 11.1% under R21's 43.69 mW
   against the target of at least 10%. `doc/power.rst` gives it by level and
   group, against release 1.0.1.
-- `make views` and `make check-views` were not run on R35's databases, and
-  the chip integration notes still give release 1.1's figures (R34).
+- `make check-views` fails on R35's databases on one port, a listed miss:
+  the top's SS model reads `cfg_rdata[11]` 8.13 ps later than its netlist
+  (+3427.20 against +3435.33 ps of slack), over the 8 ps bar. Every other
+  item passes: the view rules, plain `sta` on each delivered SDC (setup
+  +17.30 ps, hold +12.90 ps at SS and +5.05 ps at FF) and the other three
+  models (370 ports of the engine, 743 of the top). The chip integration
+  notes still give release 1.1's figures (R34).
 
 Release 1.0.1 is commit `15ce34c`, with the documents that follow it. It was
 built from a clean clone (run R25), and both levels are signed off there.
@@ -185,8 +190,10 @@ Open:
   the external load (Chip integration, Views; the engine's since R34), which
   reads a little late on a long net: the engine's `pass_req_buf` is 7.65 ps
   later on its SS model than on its netlist, 0.35 ps inside the 8 ps bar of
-  `make check-views` (R34). `make views` and `make check-views` were not
-  run on R35's databases.
+  `make check-views` (R34). On R35 the top's `cfg_rdata[11]` reads 8.13
+  ps late on the SS model, 0.13 ps over that bar, so `make check-views`
+  fails (a listed miss); the cause is the same first-order estimate and was
+  not examined further.
 - The top's clock skew moves between builds with the same scripts (55.7 ps in
   R18, 89.7 ps in R21, 80.8 ps in R24, 79.9 ps in R25, 80.7 ps in R31, 82.7
   ps in R34, 97.7 ps in R35). The engine abstract moves the tree stage's own skew by about 10
@@ -268,7 +275,7 @@ top's floorplan and placement and then the checks. The RTL checks finish
 beside it. The flow runs on 4 threads, the top's bench on `signoff -j 6`, the
 engine's on `-j 4` and the early runs on `-j 3`, which fills the 15 cores of
 the CI machine. These counts are fixed in `mk/ci.mk`, and `THREADS` or
-`SIGNOFF_JOBS` given to `make ci` replace them. On commit `3a08013` (release 1.1's documents) a clean clone passed 14 of 14
+`SIGNOFF_JOBS` given to `make ci` replace them. On commit `c216d48` (release 1.2's documents) a clean clone passed 14 of 14 in 14 minutes 37 seconds beside `make check-views`; on `3a08013` (release 1.1's documents) a clean clone passed 14 of 14
 in 13 minutes 25 seconds beside nothing else, on `39c345a` in 11 minutes 46
 seconds, and on `4e68007` in 14 minutes 32 seconds beside R32's
 integration views. On commit `1c7d396` a clean
